@@ -1,0 +1,1136 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  Porirua-DPP block specification
+.. ---------------------------------------------------------------------------
+
+#########################
+Porirua-DPP Specification
+#########################
+
+1 Design
+========
+
+Porirua-DPP is the Doppler spectrum processor of a continuous-wave coherent
+wind lidar. It takes one I/Q sample pair per cycle of ``clk_sample`` from the
+ADC receiver, forms a power spectrum every ``FFT_POINTS`` cycles and sums the
+spectra of each line of sight (LOS). In the final frame of a LOS the sums are
+divided by the stored background, the strongest accepted return is found, and
+its Doppler centroid gives the LOS velocity. Over each revolution of the
+conical scan the velocities are fitted to a + b cos + c sin, which gives one
+wind vector (u, v, w). Results leave as 64-bit records on a valid/ready stream,
+and a 32-bit AHB-Lite slave holds the controls, status, event counters and two
+tables. Both ports run on ``clk_fabric``.
+
+The block is one level, ``dpp``, implemented flat in IHP SG13G2 with eight
+SRAM macros and about 32,000 standard cells. In this document N stands for
+``FFT_POINTS``, which is 256. A value of 128 is allowed after trial synthesis,
+every rule below holds for both, and the bin width follows from N.
+
+1.1 Units
+---------
+
+The units below are listed in data-flow order. The cell counts are planning
+estimates at N = 256.
+
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| unit        | clock      | memories                    | function                                 | cells   |
++=============+============+=============================+==========================================+=========+
+| window      | sample     | ``u_win_ram``               | frame control, sample times coefficient  | 1,800   |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| fft         | sample     | ``u_fft_d128``,             | radix-2^2 single-path delay feedback, 8  | 16,000  |
+|             |            | ``u_fft_d64``,              | stages, 3 twiddle multipliers            |         |
+|             |            | ``u_fft_d32``               |                                          |         |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| bitrev      | sample     | ``u_brev_ram``              | in-place reorder to frequency order, bin | 300     |
+|             |            |                             | -N/2 first                               |         |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| power       | sample     | none                        | re^2 + im^2                              | 1,500   |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| accum       | sample     | ``u_acc_lo``, ``u_acc_hi``  | 48-bit sum per bin over a LOS            | 900     |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| normalize   | sample     | ``u_bg_ram``                | sum times background reciprocal,         | 3,000   |
+|             |            |                             | background refresh                       |         |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| classify    | sample     | none                        | runs, hard-target and cloud rejection,   | 2,500   |
+|             |            |                             | strongest run                            |         |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| windfit     | sample     | none                        | centroid, velocity, wind sums, solve     | 4,000   |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| result FIFO | sample,    | none                        | 16 records of 64 bits in flops           | 1,400   |
+|             | fabric     |                             |                                          |         |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| ahb         | fabric     | none                        | AHB-Lite slave, registers, table access, | 1,200   |
+|             |            |                             | interrupt                                |         |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+| total       |            |                             |                                          | 32,600  |
++-------------+------------+-----------------------------+------------------------------------------+---------+
+
+Every multiplier is pipelined in two stages, a reduction followed by a
+carry-propagate add. Every SRAM output goes straight into a capture register.
+
+1.2 Throughput
+--------------
+
+While running, the block takes one sample pair in every cycle, delivers one
+spectrum to the accumulator every N cycles and loses no frame when the LOS
+changes. The FFT and bitrev together take about two frames, so the first bin
+of a frame reaches the accumulator about 2N cycles after its first sample.
+
+2 Data path
+===========
+
+In the formulas below ``>>>`` is an arithmetic shift right (floor) and trunc
+is a division rounded toward zero. sat16 clamps to [-32768, 32767], sat24 to
+[-2^23, 2^23 - 1], usat16 to [0, 65535] and usat32 to [0, 2^32 - 1]. Every
+other intermediate value is carried at a width that cannot overflow.
+
+2.1 Streams and frame descriptor
+--------------------------------
+
+Units pass streams made of a valid, a first (element 0 of a frame or
+spectrum) and data. While running, each stream carries one element per cycle
+without gaps. The sample-side ``clear`` is asserted in the cycle in which the
+run shadow falls and during reset, and every unit then returns its sequencing
+state to idle at once. The streams are listed in the following table.
+
++----------------------------------------------+------------+-------------+-----------------------------+
+| signals                                      | from       | to          | content                     |
++==============================================+============+=============+=============================+
+| ``win_valid``, ``win_first``,                | window     | fft         | windowed sample             |
+| ``win_re[15:0]``, ``win_im[15:0]``           |            |             |                             |
++----------------------------------------------+------------+-------------+-----------------------------+
+| ``fft_valid``, ``fft_first``, ``fft_re``,    | fft        | bitrev      | step n carries bin rev(n)   |
+| ``fft_im``                                   |            |             |                             |
++----------------------------------------------+------------+-------------+-----------------------------+
+| ``brev_valid``, ``brev_first``, ``brev_re``, | bitrev     | power       | step n carries bin n XOR    |
+| ``brev_im``                                  |            |             | N/2                         |
++----------------------------------------------+------------+-------------+-----------------------------+
+| ``pwr_valid``, ``pwr_first``,                | power      | accum       | bin power                   |
+| ``pwr_data[31:0]``                           |            |             |                             |
++----------------------------------------------+------------+-------------+-----------------------------+
+| ``acc_valid``, ``acc_first``,                | accum      | normalize   | sum including this frame    |
+| ``acc_sum[47:0]``, ``acc_desc[33:0]``        |            |             |                             |
++----------------------------------------------+------------+-------------+-----------------------------+
+| ``norm_valid``, ``norm_first``,              | normalize  | classify    | final frames of normal LOS  |
+| ``norm_z[15:0]``, ``norm_desc``              |            |             | only                        |
++----------------------------------------------+------------+-------------+-----------------------------+
+| ``cls_done``, ``cls_found``,                 | classify   | windfit     | one strobe per normal LOS   |
+| ``cls_sum[23:0]``, ``cls_moment[31:0]``,     |            |             |                             |
+| ``cls_peak[15:0]``, ``cls_start[7:0]``,      |            |             |                             |
+| ``cls_width[8:0]``, ``cls_desc``             |            |             |                             |
++----------------------------------------------+------------+-------------+-----------------------------+
+| ``rec_valid``, ``rec_data[63:0]``            | windfit    | result FIFO | at most one record per      |
+|                                              |            |             | cycle                       |
++----------------------------------------------+------------+-------------+-----------------------------+
+
+Each frame carries a 34-bit descriptor. The frame control pushes it into a
+queue at the end of the frame, the accumulator pops it at the first bin of
+the frame's spectrum (``pwr_first``), and each later unit holds it for that
+spectrum. Because the FFT and bitrev take about two frames, every unit knows
+whether a spectrum is final before its first bin arrives. The fields are
+these.
+
++---------+--------------------+--------------------------------------------------------------+
+| bits    | name               | meaning                                                      |
++=========+====================+==============================================================+
+| 0       | los_first          | first frame of its LOS                                       |
++---------+--------------------+--------------------------------------------------------------+
+| 1       | los_final          | final frame of its LOS                                       |
++---------+--------------------+--------------------------------------------------------------+
+| 2       | bg_mode            | background mode of the LOS, from ``CTRL.bg_mode`` at its     |
+|         |                    | first sample                                                 |
++---------+--------------------+--------------------------------------------------------------+
+| 3       | missing            | some sample of the LOS so far had ``adc_valid`` low          |
++---------+--------------------+--------------------------------------------------------------+
+| 4       | no_azimuth         | the LOS began without a mark                                 |
++---------+--------------------+--------------------------------------------------------------+
+| 5       | azimuth_reused     | the LOS before ended at the frame limit, so this one kept    |
+|         |                    | its azimuth                                                  |
++---------+--------------------+--------------------------------------------------------------+
+| 6       | revolution_start   | begun by a mark with ``mark_revolution``, or first LOS after |
+|         |                    | a start                                                      |
++---------+--------------------+--------------------------------------------------------------+
+| 7       | revolution_end     | ended by a mark with ``mark_revolution``                     |
++---------+--------------------+--------------------------------------------------------------+
+| 19:8    | azimuth            | 12-bit azimuth of the LOS                                    |
++---------+--------------------+--------------------------------------------------------------+
+| 33:20   | frames             | frames of the LOS up to and including this one (0 means      |
+|         |                    | 16,384)                                                      |
++---------+--------------------+--------------------------------------------------------------+
+
+2.2 Window
+----------
+
+With x the 12-bit signed sample (zero when ``adc_valid`` is low) and c the
+16-bit unsigned coefficient at address n of ``u_win_ram``, n being the sample
+index in the frame, each component is::
+
+    w = (x * c + 4096) >>> 13
+
+for I and Q alike. The result is 16-bit signed with \|w\| <= 16,384. Full
+scale is half the 16-bit range, and the spare bit is the guard bit that the
+twiddle rotations need (section 2.3).
+
+2.3 FFT
+-------
+
+The FFT is a radix-2^2 single-path delay feedback pipeline, decimation in
+frequency. Its result is defined on whole frames, and the reference model
+implements this definition. Let x[0..N-1] be the windowed frame and
+LOGN = log2 N. Stage s, for s = 1 to LOGN, has the span D = N >> s and, for
+every n with (n & D) = 0, forms per component::
+
+    a = x[n]
+    b = x[n + D]
+    x[n]     = (a + b + 1) >>> 1
+    x[n + D] = (a - b + 1) >>> 1
+
+After an odd stage s < LOGN, every element with (n & D) != 0 and
+(n & D/2) != 0 is multiplied by -j, which maps (re, im) to (im, -re). After
+an even stage s < LOGN every element is multiplied by the twiddle W(t)::
+
+    M  = 4 * D
+    m  = n mod M
+    k1 = bit M/2 of m
+    k2 = bit M/4 of m
+    n3 = m mod (M/4)
+    t  = n3 * (k1 + 2 * k2) * (N / M)
+
+    pr = ar * wr(t) - ai * wi(t)
+    pi = ar * wi(t) + ai * wr(t)
+    yr = (pr + 8192) >>> 14
+    yi = (pi + 8192) >>> 14
+
+At N = 128 LOGN is odd, and the last stage is a single radix-2 stage with
+neither -j nor a twiddle after it. The output is in storage order, in which
+step n carries element n, which is bin rev(n), rev reversing LOGN bits. Each
+stage halves the values with rounding, so the output is the DFT divided by N.
+Nothing saturates. A rotation can raise one component by up to a factor of
+1.414, and the window's guard bit keeps every component within 16 bits.
+
+The twiddles are logic. The RTL's generator and the model compute them from
+one octant::
+
+    C(u) = round_half_away(16384 * cos(2 * pi * u / N))    u = 0 .. N/8
+    S(u) = round_half_away(16384 * sin(2 * pi * u / N))
+
+For any t, q = (t mod N) div (N/4) and r = t mod (N/4). The octant value
+(cr, sr) is (C(r), S(r)) when r <= N/8, else (S(N/4 - r), C(N/4 - r)). The
+quadrant q = 0, 1, 2 or 3 then gives (cos, sin) as (cr, sr), (-sr, cr),
+(-cr, -sr) or (sr, -cr). wr(t) is the cos value and wi(t) the negated sin
+value, so W(t) = e^(-j 2 pi t / N). The rule reproduces round_half_away of
+16384 cos and 16384 sin for every t at both values of N.
+
+The three longest feedback delays (N/2, N/4 and N/8 words) are held in
+``u_fft_d128``, ``u_fft_d64`` and ``u_fft_d32``, one complex word per entry
+with re in bits 31:16 and im in bits 15:0. The shorter delays are flops. The
+three twiddle multipliers follow the even stages.
+
+2.4 Bit reversal
+----------------
+
+The bitrev buffer holds one spectrum in ``u_brev_ram`` and reorders it in
+place. At step n of frame f it reads the address A_f(n) and, one cycle later,
+writes the incoming FFT element to the same address through the other port.
+The FFT delivers bin rev(n) at step n, and the classifier needs bin n XOR N/2
+at step n, which is the frequency index n - N/2, so that bin -N/2 comes first
+and a return near zero Doppler stays contiguous. Frame f + 1 must therefore
+read, at step n, the address at which frame f wrote bin n XOR N/2. That bin
+arrived at the step m with rev(m) = n XOR N/2, so m = rev(n) XOR 1, because
+rev(N/2) = 1. The orders obey A_f+1(n) = A_f(P(n)) with P(n) = rev(n) XOR 1,
+and starting from the natural order they are the powers of P. P has order
+four, as the following table shows.
+
++----------------+----------------------------+--------------------------+
+| frame f mod 4  | address at step n          | at N = 256               |
++================+============================+==========================+
+| 0              | n                          | n                        |
++----------------+----------------------------+--------------------------+
+| 1              | rev(n) XOR 1               | rev(n) XOR 0x01          |
++----------------+----------------------------+--------------------------+
+| 2              | n XOR (N/2 + 1)            | n XOR 0x81               |
++----------------+----------------------------+--------------------------+
+| 3              | rev(n) XOR N/2             | rev(n) XOR 0x80          |
++----------------+----------------------------+--------------------------+
+
+The frame count f starts at 0 with stream cycle 0 of every run. The first
+spectrum read after a start is discarded because the buffer held nothing.
+
+The macro has no collision handling, so a read must never meet a write to the
+same address. Within a frame each order is a permutation. Across a frame
+boundary, the write of the last step of frame f and the read of step 0 of
+frame f + 1 fall in one cycle, at the addresses N-1 and 1, N-2 and N/2+1,
+N/2-2 and N/2, and N/2-1 and 0 for f mod 4 = 0 to 3. These differ for every
+N of 8 or more. Two alternating orders would be simpler but put bin 0 first,
+which splits a return near zero Doppler into two runs at the ends of the
+frame.
+
+2.5 Power
+---------
+
+The power unit forms p = re^2 + im^2 as a 32-bit unsigned value. Because no
+component magnitude exceeds 23,170, p stays below 2^30.
+
+2.6 Accumulator
+---------------
+
+The accumulator keeps one 48-bit unsigned sum per step n, the low 32 bits in
+``u_acc_lo`` and the high 16 bits in ``u_acc_hi``, both at address n::
+
+    S(n) = (los_first ? 0 : S_prev(n)) + p(n)
+
+The schedule of one bin is given below, counted from the cycle in which the
+read address is presented. Both halves are written in the same cycle.
+
++---------+--------------------------------------+----------------------------------------+
+| cycle   | ports of ``u_acc_lo`` and            | datapath                               |
+|         | ``u_acc_hi``                         |                                        |
++=========+======================================+========================================+
+| c       | port A read address n                |                                        |
++---------+--------------------------------------+----------------------------------------+
+| c+1     | read data valid                      | captured with no logic in front        |
++---------+--------------------------------------+----------------------------------------+
+| c+2     |                                      | low 32 bits plus p(n), carry           |
+|         |                                      | registered                             |
++---------+--------------------------------------+----------------------------------------+
+| c+3     | port B writes the new sum at n       | high 16 bits plus carry                |
++---------+--------------------------------------+----------------------------------------+
+
+A bin recurs only N cycles later, so no read-after-write bypass is needed, and
+the read and write addresses of one cycle always differ. The accumulator pops
+the frame descriptor at each ``pwr_first``. A spectrum of a background or
+skipped LOS is accumulated or dropped as section 3.4 gives.
+
+The accumulator also measures the interval in cycles between the first bins
+of consecutive spectra within one run. Its maximum, as usat16, is reported to
+the fabric as ``SPECTRUM_MAX`` when the sample side reports stopped.
+
+2.7 Normalizer
+--------------
+
+The normalizer works on the final frame of every normal-mode LOS. Each word
+of ``u_bg_ram`` holds the background B(n) in bits 47:16 and its reciprocal
+R(n) in bits 15:0. The normalized bin is::
+
+    z(n) = usat16((S(n) * R(n)) >> NORM_SHIFT)
+
+with a 64-bit product. ``THRESHOLD``, ``CLOUD_LEVEL``, ``MIN_WIDTH``,
+``HT_LEVEL`` and ``NORM_SHIFT`` are taken from the configuration shadows at
+the first bin of each final frame and held for that spectrum. The normalizer
+also sequences the background refresh (section 2.10), because it owns
+``u_bg_ram``.
+
+2.8 Classifier
+--------------
+
+The classifier sees the N values z(n) of a final frame, one per cycle, and
+flags each bin with flag(n) = z(n) >= THRESHOLD. A run is a maximal sequence
+of flagged bins. Bins N-1 and 0 are not neighbours. The run state is held in
+a loop that must settle in the cycle in which its bin arrives. The flag and
+the product n * z(n) are formed one stage ahead, outside the loop. The run
+state is listed below with widths that cannot overflow.
+
++------------+----------+-----------------------------------------------+
+| field      | bits     | content                                       |
++============+==========+===============================================+
+| start      | 8        | first step of the run                         |
++------------+----------+-----------------------------------------------+
+| width      | 9        | number of bins                                |
++------------+----------+-----------------------------------------------+
+| sum        | 24       | sum of z                                      |
++------------+----------+-----------------------------------------------+
+| moment     | 32       | sum of n * z                                  |
++------------+----------+-----------------------------------------------+
+| peak       | 16       | largest z                                     |
++------------+----------+-----------------------------------------------+
+
+When a run ends, at an unflagged bin after it or at a flagged last bin, it is
+copied into a candidate register. In the next cycle the accept term is formed
+from registered values only::
+
+    accept = (width >= MIN_WIDTH) && (peak <= CLOUD_LEVEL) && (sum > best_sum)
+
+Accept enables one clock gate in front of the best-run registers (about 150
+bits), which load the candidate at the end of that cycle. Two run ends can be
+one bin apart, for example a run ended by bin N-2 and a one-bin run at bin
+N-1, and each candidate is still judged against a best that holds every
+earlier run. The result is therefore exact. The functional change replaces
+the width term with (width >= MIN_WIDTH) || (peak[15:8] < HT_LEVEL), so a
+narrow run is rejected only when its peak also reaches the hard-target
+level. Nothing else in the classifier changes.
+
+The end of a spectrum follows the schedule below, counted from the cycle L in
+which the last bin enters the loop. Windfit takes the result and the best-run
+registers are cleared (found and sum to zero) through the same gate, before
+the first accept of the next spectrum.
+
++----------+------------------------------------------------------------------------+
+| cycle    | event                                                                  |
++==========+========================================================================+
+| L        | last bin enters the loop, an open run closes into the candidate        |
++----------+------------------------------------------------------------------------+
+| L+1      | last accept of the spectrum                                            |
++----------+------------------------------------------------------------------------+
+| L+2      | ``cls_done``, windfit takes the best run, best-run registers cleared   |
++----------+------------------------------------------------------------------------+
+| L+3      | earliest accept of the next spectrum                                   |
++----------+------------------------------------------------------------------------+
+
+``cls_found`` is 1 when best_sum is not zero.
+
+2.9 Wind fit
+------------
+
+For each normal LOS, windfit forms the centroid and the velocity with a small
+divider and multiplier of its own. When a run was found::
+
+    centroid = trunc((moment << 7) / sum)
+    velocity = sat16(((centroid - ((N/2) << 7)) * VEL_SCALE) >>> 15)
+
+The centroid is 15 bits, unsigned Q8.7 in steps, and the velocity is signed.
+When no run was found both are zero.
+
+The cosine and sine of the 12-bit azimuth come from this CORDIC of 14
+sequential iterations, with angles in 1/65536 of a turn::
+
+    q = az[11:10]
+    r = az[9:0]
+    z = r << 4
+    x = 9949
+    y = 0
+    for i = 0 .. 13:
+        d  = (z >= 0) ? 1 : -1
+        x' = x - d * (y >>> i)
+        y' = y + d * (x >>> i)
+        z' = z - d * ATAN[i]
+    ATAN[i] = round(65536 * atan(2^-i) / (2 * pi))
+            = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+    (c, s) = (x, y), (-y, x), (-x, -y) or (y, -x) for q = 0, 1, 2 or 3
+
+c and s are 16-bit signed, Q1.14. A LOS enters the revolution sums when a run
+was found, no_azimuth is 0 and n < 4095::
+
+    n   += 1
+    Sc  += c                  Ss  += s
+    Scc += (c * c) >>> 14     Sss += (s * s) >>> 14     Scs += (c * s) >>> 14
+    Sv  += v                  Svc += (v * c) >>> 14     Svs += (v * s) >>> 14
+
+n is 12 bits and the sums are 28-bit signed, which no sequence of 4,095 terms
+can overflow. At the end of a revolution (section 3.3), after the
+revolution-end LOS has been added or left out, a revolution with n < 3 clears
+the sums and queues a no-fit wind record without touching the solver. A
+revolution with n >= 3 copies the sums to the solver, clears them and starts
+the solve, so the next revolution accumulates while the solve runs. The solve
+uses the shared multiplier (24 x 18 signed, two stages) and the shared
+divider (48-bit dividend, 32-bit divisor, unsigned restoring, signs handled
+outside, truncating)::
+
+    mc  = Sc / n     ms  = Ss / n     mcc = Scc / n    mss = Sss / n
+    mcs = Scs / n    mv  = Sv / n     mvc = Svc / n    mvs = Svs / n
+    Vcc = mcc - ((mc * mc) >>> 14)
+    Vss = mss - ((ms * ms) >>> 14)
+    Vcs = mcs - ((mc * ms) >>> 14)
+    Wc  = mvc - ((mv * mc) >>> 14)
+    Ws  = mvs - ((mv * ms) >>> 14)
+    D   = Vcc * Vss - Vcs * Vcs
+    if D < 65536: no fit
+    bq  = sat24(trunc(((Wc * Vss - Ws * Vcs) << 14) / D))
+    cq  = sat24(trunc(((Ws * Vcc - Wc * Vcs) << 14) / D))
+    aq  = sat24(mv - ((bq * mc + cq * ms) >>> 14))
+    u   = sat16((cq * GAIN_H) >>> 12)
+    v   = sat16((bq * GAIN_H) >>> 12)
+    w   = sat16((aq * GAIN_V) >>> 12)
+
+Every division in the solve is a trunc division. ``GAIN_H`` and ``GAIN_V``
+are taken at the start of the solve. D falls below 65536 when the revolution has
+fewer than three distinct azimuths or they lie close together, and such a
+revolution never reaches the divider. The solve always has the shared divider when it needs it, so its
+length is fixed (section 4.2).
+
+2.10 Background fold and refresh
+--------------------------------
+
+A background LOS that is not skipped is accumulated normally but makes no
+record. When the first bin of its final frame reaches the accumulator,
+``refresh_busy`` rises, so that the LOS after it is already skipped when its
+first bin arrives in the cycle after that frame's last bin. Once the last bin
+has been written, the normalizer folds the sums into the background and
+refreshes the reciprocal for n = 0 to N-1::
+
+    T    = usat32(S(n) >> BG_SHIFT)
+    Bn   = min(2^32 - 1, B(n) - (B(n) >> BG_ALPHA) + (T >> BG_ALPHA))
+    R(n) = (Bn == 0) ? 65535 : min(65535, floor(2^24 / Bn))
+    write {Bn, R(n)} at n
+
+S(n) is read from ``u_acc_lo`` and ``u_acc_hi``, which are idle because the
+accumulator drops frames meanwhile. ``BG_SHIFT`` and ``BG_ALPHA`` are taken
+at the start of the refresh. The division uses the shared divider, which is
+granted to the refresh only while no solve runs, so the refresh has no fixed
+length. When entry N-1 has been written, ``refresh_busy`` falls and a bg_done
+event is raised.
+
+3 Operation
+===========
+
+3.1 Run and stop
+----------------
+
+The sample side acts on its shadow of ``CTRL.run``. When the shadow is 1, the
+first frame begins with the first port cycle whose ``adc_valid`` is 1, which
+is stream cycle 0. From then on every cycle is a sample and frames are N
+consecutive cycles. A cycle with ``adc_valid`` low gives a zero sample and
+sets missing for its LOS. Stream cycles are counted at the ports.
+
+When the shadow falls, ``clear`` empties the whole pipeline at once, frames
+and LOS in flight, the revolution sums, a solve in progress and the no-fit
+queue among them, and no record is made for any of them. Records already in
+the result FIFO stay. A background refresh in progress runs to its end. The
+sample side then reports stopped, after the refresh if one was running. The
+next start begins a new LOS and a new revolution.
+
+3.2 LOS boundaries
+------------------
+
+Marks alone set the LOS boundaries. ``mark_valid`` is a one-cycle strobe. The
+frame whose sample enters at the ports in the strobe's cycle, its last cycle
+included, is the final frame of the current LOS. The next frame starts a new
+LOS with the strobe's ``mark_azimuth``. ``mark_revolution`` on the strobe
+makes the ending LOS revolution_end and the new one revolution_start. A
+second strobe in the same frame replaces the first and raises a mark_error
+event. Marks are ignored while stopped and before stream cycle 0.
+
+Every ``adc_*`` and ``mark_*`` input is registered at its port in the same
+cycle, and the two paths reach the frame control with equal latency, so a
+mark stays with the sample of its port cycle.
+
+A LOS whose frame count reaches ``LOS_MAX_FRAMES`` (14 bits, 0 meaning
+16,384) ends with that frame. If no mark came in that frame, the next LOS
+keeps the azimuth and its no_azimuth flag, is flagged azimuth_reused and is
+not revolution_start.
+
+The first LOS after a start is flagged no_azimuth and revolution_start, and
+its azimuth field is 0. It is reported but left out of the wind sums.
+
+3.3 Revolutions
+---------------
+
+A revolution runs from a revolution_start LOS to the next revolution_end LOS.
+Every normal LOS with a found run and an azimuth is added to its sums. At the
+revolution end windfit makes one wind record, a fit when n >= 3 and D >=
+65536, and a no-fit record otherwise. A frame-limit end never ends a
+revolution.
+
+3.4 Background mode and LOS skipping
+------------------------------------
+
+The mode of a LOS is ``CTRL.bg_mode`` at its first sample, so the mode
+changes only at LOS boundaries. At the accumulator a LOS is skipped when
+``refresh_busy`` is 1 at its first bin. A skipped LOS is dropped for its
+whole length, even if the refresh ends meanwhile, and each dropped frame
+raises a dropped_frame event. Background and skipped LOS make no record, do
+not touch the wind sums, and their revolution flags are ignored. Only a
+background LOS that was not skipped starts a refresh. Software that leaves
+background mode can wait for ``STATUS.bg_busy`` to fall before relying on
+the next LOS.
+
+4 Results
+=========
+
+4.1 Records
+-----------
+
+Every normal LOS makes one LOS record, and every revolution end makes one
+wind record, fit or no fit. Background and skipped LOS, and work cleared by a
+stop, make none. The bit layouts are given in Porirua-DPP Interface, section
+5. A LOS record carries the azimuth, the frame count, the centroid and the
+velocity, with the flags no_target (no run found), missing, no_azimuth,
+azimuth_reused and revolution_start. A wind record carries n and u, v and w,
+all zero when there is no fit.
+
+4.2 Record timing
+-----------------
+
+Record timing is fixed, so that the reference model gives the stream cycle
+at which each record is written to the result FIFO. The two latencies are
+set by the RTL and given in the following table.
+
++-----------+--------------------------------------------------------------+-----------------+
+| symbol    | from, to                                                     | cycles          |
++===========+==============================================================+=================+
+| L_LOS     | last sample of the final frame at the ports, LOS record      |                 |
+|           | written                                                      |                 |
++-----------+--------------------------------------------------------------+-----------------+
+| L_SOLVE   | revolution-end LOS record written, its wind record written   |                 |
++-----------+--------------------------------------------------------------+-----------------+
+
+L_SOLVE must not exceed 3N - 2. The shortest revolution that can be solved
+is three one-frame LOS, so a solve is done before the next can start. The
+bound also keeps the no-fit queue within two entries, because at most two
+no-fit revolutions can end while a solve runs.
+
+4.3 Ordering
+------------
+
+At most one record is written per cycle, and records leave the block in the
+order in which they are written. The rules are these:
+
+* LOS records are written in LOS order, each L_LOS cycles after its final
+  frame.
+* A fit record is written L_SOLVE cycles after its revolution-end LOS record,
+  or one cycle later when a LOS record is written in that cycle.
+* A no-fit record is written in the cycle after its revolution-end LOS
+  record when no wind record is pending ahead of it, else in the cycle after
+  the last wind record ahead of it. It too moves one cycle later when a LOS
+  record takes the cycle.
+* Wind records are written in revolution order. LOS records of the next
+  revolution may come between a revolution-end LOS record and its wind
+  record.
+
+5 Events and flags
+==================
+
+Events are counted on the fabric side and raise interrupt bits, as the
+following table gives. Counters are 16 bits and saturate.
+
++----------------+--------------------------------------------+----------------------+--------------+
+| event          | raised when                                | counter              | IRQ bit      |
++================+============================================+======================+==============+
+| overflow       | a record is written while the FIFO is      | ``OVERFLOW_COUNT``   | 1            |
+|                | full, and is dropped                       |                      |              |
++----------------+--------------------------------------------+----------------------+--------------+
+| mark_error     | a second mark arrives in one frame         | ``MARK_ERROR_COUNT`` | 3            |
++----------------+--------------------------------------------+----------------------+--------------+
+| dropped_frame  | a frame of a skipped LOS is dropped        | ``DROPPED_FRAMES``   | none         |
++----------------+--------------------------------------------+----------------------+--------------+
+| bg_done        | a refresh writes its last entry            | none                 | 2            |
++----------------+--------------------------------------------+----------------------+--------------+
+
+The sample side keeps a pending count of each event and hands it over by
+request and acknowledge. An event pending when a reset asserts may be lost,
+but no event is counted that did not happen and none is counted twice.
+
+The record flags are set as follows.
+
++-------------------+--------------------------------------------------------------+
+| flag              | set when                                                     |
++===================+==============================================================+
+| no_target         | no run was accepted in the final frame                       |
++-------------------+--------------------------------------------------------------+
+| missing           | some sample of the LOS had ``adc_valid`` low                 |
++-------------------+--------------------------------------------------------------+
+| no_azimuth        | the LOS began without a mark (first after a start, or kept   |
+|                   | from one)                                                    |
++-------------------+--------------------------------------------------------------+
+| azimuth_reused    | the LOS before ended at the frame limit without a mark       |
++-------------------+--------------------------------------------------------------+
+| revolution_start  | begun by a mark with ``mark_revolution``, or first after a   |
+|                   | start                                                        |
++-------------------+--------------------------------------------------------------+
+| no fit (wind)     | n < 3, or D < 65536                                          |
++-------------------+--------------------------------------------------------------+
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks
+----------
+
+The block has two asynchronous clocks, listed below with their modes.
+
++----------------+-------------+-------------+----------------------------------------------+
+| clock          | func        | shift       | domain                                       |
++================+=============+=============+==============================================+
+| ``clk_sample`` | 6.944 ns    | 40 ns       | datapath, every macro, FIFO write side,      |
+|                |             |             | configuration shadows                        |
++----------------+-------------+-------------+----------------------------------------------+
+| ``clk_fabric`` | 10 ns       | 40 ns       | AHB slave, registers, FIFO read side, result |
+|                |             |             | stream, interrupt                            |
++----------------+-------------+-------------+----------------------------------------------+
+
+Setup uncertainty is 0.21 ns on ``clk_sample`` and 0.30 ns on ``clk_fabric``,
+hold uncertainty is 0.05 ns, and the slow corner (1.08 V, 125 C) with 5% OCV
+sets setup. Hold is checked at the slow and fast corners.
+
+6.2 Crossings
+-------------
+
+Every signal between the domains uses one of the structures below.
+
++----------------------------+------------------------------------------------------------+
+| crossing                   | structure                                                  |
++============================+============================================================+
+| configuration              | request and acknowledge toggles, one word held stable      |
+|                            | until acknowledged, shadows loaded through a clock gate    |
++----------------------------+------------------------------------------------------------+
+| table access               | request and acknowledge toggles carrying {sel, write,      |
+|                            | addr[7:0], half, wdata[47:0]} and returning rdata[47:0]    |
++----------------------------+------------------------------------------------------------+
+| result records             | asynchronous FIFO with Gray pointers, and a fabric output  |
+|                            | register that holds a record until it is taken             |
++----------------------------+------------------------------------------------------------+
+| status levels              | stopped, bg_busy and link_up through synchronizers,        |
+|                            | ``SPECTRUM_MAX`` held and qualified by stopped             |
++----------------------------+------------------------------------------------------------+
+| events                     | pending count per event, handed over by request and        |
+|                            | acknowledge                                                |
++----------------------------+------------------------------------------------------------+
+
+The configuration word holds ``run``, ``bg_mode``, ``THRESHOLD``,
+``CLOUD_LEVEL``, ``MIN_WIDTH``, ``HT_LEVEL``, ``NORM_SHIFT``, ``VEL_SCALE``,
+``GAIN_H``, ``GAIN_V``, ``BG_SHIFT``, ``BG_ALPHA`` and ``LOS_MAX_FRAMES``. It
+is sent whenever a configuration register has been written, and once after
+every reset or link-reset release. The sample side performs a table access
+only while stopped.
+
+Every toggle and Gray pointer entering a domain passes three synchronizer
+flops. Levels pass two.
+
+6.3 Link resets
+---------------
+
+Each domain has a link reset that clears both ends of every crossing:
+toggles, Gray pointers, their synchronizers, edge detectors, held request
+registers and the FIFO entries behind the output register. It clears neither
+the fabric output register, which only ``rst_fabric_n`` clears, nor the event
+counters.
+
+The raw reset of a domain asserts that domain's link reset asynchronously.
+The raw reset of the other domain asserts it synchronously, through a
+two-flop synchronizer in the surviving domain. Release of either kind goes
+through the synchronizer. A change that a reset causes at the far end of a
+crossing needs three edges of the surviving clock to pass the three-flop
+synchronizer, while the link reset acts after two, so the surviving domain is
+always cleared first. It therefore never sees a reset as a transfer, an event
+or a record, and no flop in it is cleared asynchronously in mid-cycle by the
+other domain's reset.
+
+``rst_fabric_n`` is released synchronously to ``clk_fabric`` by the system and
+is used directly in the fabric domain, with recovery and removal timed, so the
+AHB slave takes a transfer in the first cycle after release.
+``rst_sample_n`` is asserted asynchronously and released through the
+``dpp_reset_sync`` synchronizer. Samples that arrive before that release are
+dropped.
+
+6.4 Reset of one domain
+-----------------------
+
+The effect of each reset alone is given in the following table.
+
++------------------+------------------------------------------------------------------------+
+| reset            | effect                                                                 |
++==================+========================================================================+
+| ``rst_sample_n`` | The pipeline, LOS, revolution sums, solve, refresh and pending events  |
+|                  | are cleared. FIFO entries behind the output register are dropped. A    |
+|                  | record already offered on ``res_data`` stays valid until it is taken.  |
+|                  | Table accesses get an ERROR response until the sample side reports     |
+|                  | stopped again. The configuration is sent again after the link reset    |
+|                  | releases, and the pipeline starts as after a start if ``CTRL.run`` is  |
+|                  | 1.                                                                     |
++------------------+------------------------------------------------------------------------+
+| ``rst_fabric_n`` | The registers, counters and output register return to reset values.    |
+|                  | The sample side's link reset clears the configuration shadows, ``run`` |
+|                  | among them, so the pipeline stops at once as if run had fallen. The    |
+|                  | configuration is sent again after release, and the next start begins a |
+|                  | new LOS.                                                               |
++------------------+------------------------------------------------------------------------+
+
+After either reset, table accesses get an ERROR response unless ``CTRL.run``
+is 0, no configuration transfer is pending, and the sample side has reported
+stopped since the last change of run was acknowledged. The first frames after
+a start only fill the FFT and bitrev, and are not counted as lost.
+
+6.5 Minimum reset length
+------------------------
+
+Both clocks must run while either reset is asserted. The minimum lengths are
+set by the synchronous assertion of the link reset in the other domain, which
+needs three rising edges of that domain's clock, as the table shows.
+
++------------------+--------------+--------------------+--------------------+--------------------------------+
+| reset            | minimum      | ``clk_sample``     | ``clk_fabric``     | set by                         |
+|                  |              | edges              | edges              |                                |
++==================+==============+====================+====================+================================+
+| ``rst_sample_n`` | 30 ns        | 4 or more          | 3                  | fabric link reset assertion    |
++------------------+--------------+--------------------+--------------------+--------------------------------+
+| ``rst_fabric_n`` | 30 ns        | 4 or more          | 3                  | sample link reset assertion    |
++------------------+--------------+--------------------+--------------------+--------------------------------+
+
+A 30 ns window holds at least four rising edges of ``clk_sample`` and three
+of ``clk_fabric``. The same length applies when both resets are asserted
+together.
+
+6.6 Clock gating and scan
+-------------------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``dpp_clock_gate``
+wrapper, with ``scan_en`` on the test enable of every gate. The gated groups
+are the best-run registers, the windfit solver, the register file, the FIFO
+storage and the configuration shadows.
+
+The block has full scan with eight chains from ``scan_in[7:0]`` to
+``scan_out[7:0]``, stitched by the flow. In the shift mode both clocks run
+at 40 ns with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the
+reset synchronizers so that the resets are controlled from the ports, and
+``scan_en`` opens every clock gate. A chain never mixes the clock domains,
+so no lockup latch is needed, and no chain ends on the first stage of a
+synchronizer. The RTL ties ``scan_out`` to zero.
+
+7 Memories
+==========
+
+All eight macros are IHP SG13G2 kit SRAMs clocked by ``clk_sample``, each
+behind a wrapper. Inside every wrapper the macro instance is ``u_macro``. The
+table lists them in data-flow order.
+
++----------------+-----------------------------------+------------------+--------------------------------+
+| instance       | macro                             | size (um)        | use                            |
++================+===================================+==================+================================+
+| ``u_win_ram``  | RM_IHPSG13_1P_256x16_c2_bm_bist   | 236.80 x 118.78  | window coefficients, written   |
+|                |                                   |                  | over AHB only while stopped    |
++----------------+-----------------------------------+------------------+--------------------------------+
+| ``u_fft_d128`` | RM_IHPSG13_2P_256x32_c2_bm_bist   | 702.83 x 136.97  | stage 1 delay, N/2 words       |
++----------------+-----------------------------------+------------------+--------------------------------+
+| ``u_fft_d64``  | RM_IHPSG13_2P_256x32_c2_bm_bist   | 702.83 x 136.97  | stage 2 delay, N/4 words       |
++----------------+-----------------------------------+------------------+--------------------------------+
+| ``u_fft_d32``  | RM_IHPSG13_2P_256x32_c2_bm_bist   | 702.83 x 136.97  | stage 3 delay, N/8 words       |
++----------------+-----------------------------------+------------------+--------------------------------+
+| ``u_brev_ram`` | RM_IHPSG13_2P_256x32_c2_bm_bist   | 702.83 x 136.97  | in-place bit reversal          |
++----------------+-----------------------------------+------------------+--------------------------------+
+| ``u_acc_lo``   | RM_IHPSG13_2P_256x32_c2_bm_bist   | 702.83 x 136.97  | sum bits 31 to 0               |
++----------------+-----------------------------------+------------------+--------------------------------+
+| ``u_acc_hi``   | RM_IHPSG13_2P_256x16_c2_bm_bist   | 419.95 x 136.97  | sum bits 47 to 32              |
++----------------+-----------------------------------+------------------+--------------------------------+
+| ``u_bg_ram``   | RM_IHPSG13_1P_256x48_c2_bm_bist   | 596.48 x 118.78  | background and reciprocal      |
++----------------+-----------------------------------+------------------+--------------------------------+
+
+The macro area is 637,831 um2. The wrappers have the ports below, all on
+``clk_sample``.
+
++-------------------------+----------------------------------------+--------------------------------+
+| wrapper                 | ports                                  | use of the macro               |
++=========================+========================================+================================+
+| ``dpp_sram_2p_256x32``, | ``clk``, ``rd_en``, ``rd_addr[7:0]``,  | port A reads, port B writes    |
+| ``dpp_sram_2p_256x16``  | ``rd_data``, ``wr_en``,                |                                |
+|                         | ``wr_addr[7:0]``, ``wr_data``          |                                |
++-------------------------+----------------------------------------+--------------------------------+
+| ``dpp_sram_1p_256x16``, | ``clk``, ``en``, ``we``,               | one access per cycle           |
+| ``dpp_sram_1p_256x48``  | ``addr[7:0]``, ``wdata``, ``rdata``    |                                |
++-------------------------+----------------------------------------+--------------------------------+
+
+Read data is valid in the cycle after the read and is held until the next
+read. It goes straight into a capture register. ``A_DLY`` and ``B_DLY`` are
+tied to 1, the bit masks to all ones, and the BIST inputs inactive. The
+wrappers are instantiated in ``dpp`` with the instance names above, and the
+units reach them through module ports.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The die has a width-to-height ratio of exactly 1.6. It is derived first, from
+the cell and macro areas at 52% utilization, and the core sits inside it with
+margins in the same ratio. The following table gives the derivation with the
+planning estimate of the cell area. A later synthesis replaces that estimate,
+and the same steps then fix the outline.
+
++------------------------------------------+--------------------------------------+
+| quantity                                 | value                                |
++==========================================+======================================+
+| standard cells, scan flops included,     | 660,000 um2 (estimate)               |
+| before clock tree and repair             |                                      |
++------------------------------------------+--------------------------------------+
+| macros                                   | 637,831 um2                          |
++------------------------------------------+--------------------------------------+
+| core area at 52%                         | 2,495,800 um2                        |
++------------------------------------------+--------------------------------------+
+| core at 1.6:1, rounded                   | 2,000 x 1,250 um                     |
++------------------------------------------+--------------------------------------+
+| margins, east and west, north and south  | 16 um, 10 um                         |
++------------------------------------------+--------------------------------------+
+| die                                      | 2,032 x 1,270 um (1.6000:1)          |
++------------------------------------------+--------------------------------------+
+
+The standard cells then cover about 35% of the area between the macros.
+
+8.2 Macro rows
+--------------
+
+The macros stand in three rows, with the logic in two bands between them.
+Every macro has its pins on one long edge and faces its logic. The rows are
+given below.
+
++------------------------------+--------------+--------------------------------------+----------------+
+| row                          | orientation  | macros, west to east                 | faces          |
++==============================+==============+======================================+================+
+| north, at the core's top     | R0           | ``u_win_ram``, ``u_fft_d128``,       | upper band     |
+| edge                         |              | ``u_fft_d64``                        |                |
++------------------------------+--------------+--------------------------------------+----------------+
+| middle, at the core's east   | MX           | ``u_brev_ram``, ``u_fft_d32``        | upper band     |
+| edge                         |              |                                      |                |
++------------------------------+--------------+--------------------------------------+----------------+
+| south, at the core's bottom  | MX           | ``u_acc_lo``, ``u_acc_hi``,          | lower band     |
+| edge                         |              | ``u_bg_ram``                         |                |
++------------------------------+--------------+--------------------------------------+----------------+
+
+Channels between macros are at least 40 um. The north and south rows start
+at the west core edge and are 1,722 um and 1,799 um long. The middle row is
+1,446 um long, which leaves a gap of about 554 um at its west end. The
+middle row's lower edge is placed at about 515 um, which gives the upper
+band about 460 um and the lower band about 380 um, in proportion to their
+cell areas (about 18,100 and 14,500 cells).
+
+8.3 Data path
+-------------
+
+Data follows an S-shaped path. The window and the first FFT stages run west
+to east under the north row. The path turns at the east end to ``u_fft_d32``
+and runs back west through the flop delay stages to ``u_brev_ram``. It leaves
+the upper band through the gap west of the middle row. In the lower band it
+runs east through power, the accumulator, normalize, classify and windfit to
+the result FIFO and the AHB slave at the east edge. ``u_acc_hi`` stands
+beside the end of ``u_acc_lo`` that holds bit 31, so the carry runs east.
+
+8.4 Pins
+--------
+
+The pin edges are the following.
+
++-------------+--------------------------------------------------------------------+
+| edge        | pins                                                               |
++=============+====================================================================+
+| west        | ``adc_i``, ``adc_q``, ``adc_valid``, ``clk_sample``,               |
+|             | ``rst_sample_n``, in the upper band                                |
++-------------+--------------------------------------------------------------------+
+| south       | ``mark_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, |
+|             | east of ``u_bg_ram``                                               |
++-------------+--------------------------------------------------------------------+
+| east        | ``ahb_*``, ``res_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``    |
++-------------+--------------------------------------------------------------------+
+
+8.5 Layers and power grid
+-------------------------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and
+TopMetal1 straps, and the TopMetal1 straps are also the block's supply pins.
+The Metal5 straps cross the macros' Metal4 supply pins. No shape is drawn on
+TopMetal2, which belongs to the chip. Static IR drop is at most 2% on each
+rail.
+
+9 Clock tree
+============
+
+Each domain has its own tree, built to the targets below and measured over
+every register and macro clock pin.
+
++--------------------------------------+--------------------+
+| item                                 | target             |
++======================================+====================+
+| insertion delay                      | at most 2.7 ns     |
++--------------------------------------+--------------------+
+| skew                                 | at most 0.6 ns     |
++--------------------------------------+--------------------+
+| early arrival at macro clock pins    | up to 0.3 ns       |
++--------------------------------------+--------------------+
+| sinks per leaf                       | at most 6          |
++--------------------------------------+--------------------+
+
+The kit's fanout limit of 8 also binds clock nets. Leaves carry at most six
+sinks so that a leaf near the classifier or the register file can take two
+flops of the functional change without a new buffer. The early macro clocks
+stay within the skew budget.
+
+10 Margins
+==========
+
+10.1 SRAM read path
+-------------------
+
+A macro read launches at the macro clock pin and is captured by a flop placed
+at the output pin. The budget at the slow corner is derived below for the
+256x32 two-port macro at 0.19 ns clock slew and 10 fF, and at the largest
+clock-to-output value in its table.
+
++--------------------------------------------------+--------------+--------------+
+| item (ns)                                        | typical      | table max    |
++==================================================+==============+==============+
+| period                                           | 6.944        | 6.944        |
++--------------------------------------------------+--------------+--------------+
+| setup uncertainty                                | -0.21        | -0.21        |
++--------------------------------------------------+--------------+--------------+
+| clock to output, with 5% derate (5.34 or 5.57)   | -5.61        | -5.85        |
++--------------------------------------------------+--------------+--------------+
+| scan flop setup                                  | -0.32        | -0.32        |
++--------------------------------------------------+--------------+--------------+
+| 5% derate on 2.7 ns of clock, less common path   | -0.27        | -0.27        |
++--------------------------------------------------+--------------+--------------+
+| left for the output wire                         | 0.53         | 0.29         |
++--------------------------------------------------+--------------+--------------+
+| early macro clock                                | +0.30        | +0.30        |
++--------------------------------------------------+--------------+--------------+
+| margin                                           | 0.83         | 0.59         |
++--------------------------------------------------+--------------+--------------+
+
+Every capture flop is therefore placed at its macro pin.
+
+10.2 SRAM input hold
+--------------------
+
+The macros need about 1.0 ns of input hold at the slow corner at realistic
+slews (up to 1.25 ns), and 0.35 to 0.46 ns at the fast corner. The delay that
+each input needs at the slow corner is derived below.
+
++--------------------------------------------------+----------------+
+| item (ns)                                        | slow           |
++==================================================+================+
+| macro hold                                       | 1.00 to 1.25   |
++--------------------------------------------------+----------------+
+| hold uncertainty                                 | +0.05          |
++--------------------------------------------------+----------------+
+| 5% derate on 2.7 ns of clock, less common path   | +0.27          |
++--------------------------------------------------+----------------+
+| early macro clock                                | -0.30          |
++--------------------------------------------------+----------------+
+| launch flop clock to output                      | -0.40          |
+| (``sg13g2_sdfrbpq_1``)                           |                |
++--------------------------------------------------+----------------+
+| wire                                             | -0.05          |
++--------------------------------------------------+----------------+
+| delay to add                                     | 0.57 to 0.82   |
++--------------------------------------------------+----------------+
+
+One ``sg13g2_dlygate4sd3_1`` (about 0.7 to 0.9 ns at the slow corner,
+16.3 um2) on each of about 390 macro inputs covers this, about 6,400 um2,
+which the cell area includes.
+
+10.3 Classifier loop
+--------------------
+
+Two paths decide the classifier's timing, the run-state loop and the accept
+term into the best-run clock gate. The estimates below use the kit's slow
+Liberty at typical loads, and routed timing replaces them.
+
++----------------------------------------------+---------------+---------------+
+| item (ns)                                    | run state     | accept        |
++==============================================+===============+===============+
+| period less uncertainty and derate           | 6.46          | 6.46          |
++----------------------------------------------+---------------+---------------+
+| launch flop clock to output                  | -0.47         | -0.47         |
++----------------------------------------------+---------------+---------------+
+| restart mux and 32-bit moment add            | -2.9          |               |
++----------------------------------------------+---------------+---------------+
+| hold mux                                     | -0.35         |               |
++----------------------------------------------+---------------+---------------+
+| 24-bit compare and AND of three terms        |               | -2.3          |
++----------------------------------------------+---------------+---------------+
+| wire                                         | -0.3          | -0.3          |
++----------------------------------------------+---------------+---------------+
+| gate clock ahead of its leaf flops           |               | -0.5          |
++----------------------------------------------+---------------+---------------+
+| capture setup (flop or gate enable)          | -0.32         | -0.45         |
++----------------------------------------------+---------------+---------------+
+| margin                                       | 2.1           | 2.4           |
++----------------------------------------------+---------------+---------------+
+
+The accept term drives one gate enable instead of about 150 flop enables,
+which is what makes it fit. The functional change adds an 8-bit compare in
+parallel with the width compare and one OR, about 0.3 ns.
+
+10.4 Accumulator split
+----------------------
+
+The operands of the 48-bit sum are spread along 1,163 um of macro edge,
+``u_acc_lo`` (703 um), the 40 um channel and ``u_acc_hi`` (420 um). A single
+48-bit add would run its carry across all of it in one cycle. The split
+keeps each half along its own macro. The estimates below use the kit's slow
+Liberty at typical loads, and routed timing replaces them.
+
++------------------------------------------+-------------+-------------+-------------+
+| item (ns)                                | low half    | high half   | one 48-bit  |
+|                                          |             |             | add         |
++==========================================+=============+=============+=============+
+| period less uncertainty and derate       | 6.46        | 6.46        | 6.46        |
++------------------------------------------+-------------+-------------+-------------+
+| capture flop clock to output             | -0.47       | -0.47       | -0.47       |
++------------------------------------------+-------------+-------------+-------------+
+| wire along the macro edge                | -1.0        | -0.6        | -1.7        |
++------------------------------------------+-------------+-------------+-------------+
+| add                                      | -2.6        | -1.8        | -3.0        |
++------------------------------------------+-------------+-------------+-------------+
+| hold delay cell, macro setup and early   |             | -1.5        | -1.5        |
+| macro clock                              |             |             |             |
++------------------------------------------+-------------+-------------+-------------+
+| capture setup                            | -0.32       |             |             |
++------------------------------------------+-------------+-------------+-------------+
+| margin                                   | 2.1         | 2.1         | -0.2        |
++------------------------------------------+-------------+-------------+-------------+
+
+11 Timing plan
+==============
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, must reach within 5% of the period (0.35 ns on ``clk_sample``)
+before routing starts. The critical paths are expected in this order:
+
+1. SRAM read to capture flop (section 10.1).
+2. The classifier accept term and its clock gate (section 10.3).
+3. The accumulator halves (section 10.4).
+4. The twiddle multipliers and their table outputs.
+
+12 Functional change
+====================
+
+The functional change touches only the accept term (section 2.8). It is made
+as an ECO on the routed base database, with at most 300 standard cells added
+or moved, and with the SRAM placement, the grid and the clock tree frozen.
+The base design provides for it in the ways listed below.
+
++--------------------------------+----------------------------------------------------------+
+| provision                      | base design                                              |
++================================+==========================================================+
+| register field                 | ``CLASSIFY.HT_LEVEL`` (bits 15:8) is reserved, reads 0   |
+|                                | and ignores writes                                       |
++--------------------------------+----------------------------------------------------------+
+| configuration word             | carries ``HT_LEVEL``, tied to zero in the base           |
++--------------------------------+----------------------------------------------------------+
+| spare cells                    | two groups, near the classifier and near the register    |
+|                                | file, each of 20 scan flops with reset and 40 gates      |
+|                                | (NAND2, NOR2, INV, XOR2, MUX2, A21OI), inputs tied       |
++--------------------------------+----------------------------------------------------------+
+| placement density              | at most 30% over the classifier and register file,       |
+|                                | against about 35% on average                             |
++--------------------------------+----------------------------------------------------------+
+| clock leaves                   | at most six sinks, so new flops join existing leaves     |
++--------------------------------+----------------------------------------------------------+
+| scan                           | new flops join existing chains of their domain           |
++--------------------------------+----------------------------------------------------------+
+
+The change needs 16 flops in each group (the register, the held
+configuration word, the shadow and the per-spectrum copy, 8 bits each) and an
+8-bit compare with one OR, about 20 gates. The change is a patch applied by
+the build to a copy of the base RTL, with its own sign-off variant ``eco``
+and a frozen table.
+
+13 Verification figures
+=======================
+
+The reference model is bit-exact to this specification, and the testbench is
+written from it. The workload run plays several
+LOS changes and a revolution end with ``clk_sample`` at 6.944 ns, gives the
+activity for power, and prints the figures below.
+
++----------------------------------+--------------------------------------------------+----------------+
+| figure                           | meaning                                          | limit          |
++==================================+==================================================+================+
+| ``FIGURE fft_points N``          | ``FFT_POINTS``                                   |                |
++----------------------------------+--------------------------------------------------+----------------+
+| ``FIGURE spectrum_cycles N``     | longest interval between the first bins of two   | at most N      |
+|                                  | consecutive spectra at the accumulator, from     |                |
+|                                  | ``SPECTRUM_MAX``                                 |                |
++----------------------------------+--------------------------------------------------+----------------+
+| ``FIGURE lost_frames N``         | frames that entered after the pipeline filled    | 0              |
+|                                  | and never reached the accumulator                |                |
++----------------------------------+--------------------------------------------------+----------------+
+
+The other runs are background, ahb, stall, reset_sample, reset_fabric,
+reset_both, bins, marks, revolutions and classify.
