@@ -17,13 +17,13 @@ from functools import lru_cache
 # ---------------------------------------------------------------------------
 # Timing fixed by the RTL
 # ---------------------------------------------------------------------------
-# Provisional values, in clk_sample cycles, until the RTL pipeline is final.
+# Latencies of the RTL in clk_sample cycles, measured at its ports.
 
 FFT_POINTS          = 256
-L_ACC               = 552   # first sample of a frame at the ports to its first bin at the accumulator
-L_LOS               = 616   # last sample of a final frame at the ports to its LOS record
-L_SOLVE             = 600   # revolution-end LOS record to its wind record
-REFRESH_START_DELAY = 8     # last bin of a background frame at the accumulator to the first refresh read
+L_ACC               = 536   # first sample of a frame at the ports to its first bin at the accumulator
+L_LOS               = 568   # last sample of a final frame at the ports to its LOS record
+L_SOLVE             = 300   # revolution-end LOS record to its wind record
+REFRESH_START_DELAY = 5     # last bin of a background frame at the accumulator to the first refresh read
 REFRESH_BIN_CYCLES  = 24    # refresh cycles per bin
 
 LOS_FRAME_LIMIT     = 16384
