@@ -27,6 +27,25 @@ name = "shift"
 sdc  = ["constraints/dpp_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets the limits leave open
+# ---------------------------------------------------------------------------
+
+# The system releases the bus reset synchronously to clk_fabric, so it is
+# timed like the other AHB inputs.
+[[timing.port]]
+name     = "rst_fabric_n"
+modes    = ["func"]
+input_ns = [0.0, 5.5]
+
+# Scan shift at 40 ns: the functional ports keep their own budgets, which
+# are far inside the shift period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 4.5]
+
+# ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
 

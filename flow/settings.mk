@@ -1,0 +1,117 @@
+# ---------------------------------------------------------------------------
+# settings.mk  Flow settings by stage
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Kit and corners
+# ---------------------------------------------------------------------------
+
+# Cell views are the layout platform's, as sign-off reads them. An SRAM
+# takes the platform's view where it has one, else the kit's.
+PDK_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_MACROS  := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+                RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+sram_view     = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(PDK_REF)/sg13g2_sram/$(1)))
+SRAM_LEFS    := $(foreach macro,$(SRAM_MACROS),$(call sram_view,lef/$(macro).lef))
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_slow_1p08V_125C.lib))
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_fast_1p32V_m55C.lib))
+
+TOP          := dpp
+SDC          := constraints/dpp_func.sdc
+PLACE_SITE   := CoreSite
+TIE_CELLS    := sg13g2_tiehi sg13g2_tielo
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# Scan flops come after the floorplan and clock gates only from the RTL
+SYNTH_EFFORT   := medium
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 \
+                  sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dl* sg13g2_antennanp
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+CORE_UTILIZATION := 0.52
+UTILIZATION_TOL  := 0.01
+DIE_RATIO        := 1.6
+MARGIN_STEPS     := 1
+SITE_SIZE        := 0.48 3.78
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+MACRO_CHANNEL    := 40
+MACRO_HALO       := 10
+MACRO_PIN_HALO   := 2
+UPPER_BAND_UNITS := u_frame u_window u_fft u_bitrev
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+PIN_LAYER_H    := Metal3
+PIN_LAYER_V    := Metal2
+PIN_PITCH_H    := 1.68
+PIN_PITCH_V    := 1.92
+PIN_CLEARANCE  := 10
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+PDN_RAIL_WIDTH  := 0.44
+PDN_TM1_WIDTH   := 2.2
+PDN_TM1_PITCH   := 75.6
+PDN_TM1_OFFSET  := 18.9
+PDN_SRAM_WIDTH  := 1.8
+PDN_SRAM_PITCH  := 10.8
+PDN_SRAM_OFFSET := 2.7
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Plain flop and its scan twin
+SCAN_SWAP := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 \
+             sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+SCAN_CELLS := sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+
+# Clock, first chain and number of chains. The shift constraints put
+# scan_in[7] and scan_out[7] on clk_fabric and the rest on clk_sample.
+SCAN_CHAIN_PLAN  := clk_sample 0 7 clk_fabric 7 1
+SCAN_BAND        := 7.56
+SCAN_ASYNC_PORTS := rst_sample_n
+SCAN_GATE_CELL   := sg13g2_and2_1
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# The kit's fanout limit, which binds clock and scan_en nets too
+MAX_FANOUT        := 8
+
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+PLACE_DENSITY     := 0.60
+GPL_ARGS          := -timing_driven
+SLEW_MARGIN       := 10
+CAP_MARGIN        := 10
+SETUP_MARGIN      := 0.05
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Two sinks below the fanout limit are kept free on every leaf for the
+# flops of a later functional change.
+CTS_LEAF_FANOUT := 6
