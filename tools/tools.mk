@@ -7,6 +7,10 @@ SYNTH      = gatesyn
 EQUIV      = eqcheck
 EQUIV_WALL = 3600
 
+# Placer repair that also reaches ports under case analysis
+REPAIR_DESIGN_HOOK = tools/hooks/repair_case_ports.tcl
+export REPAIR_DESIGN_HOOK
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
