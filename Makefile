@@ -48,5 +48,17 @@ coverage:
 include tools/tools.mk
 include flow/flow.mk
 
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# The bench, its mutants and coverage, then the flow through placement with
+# its checks, equivalence of the placed netlist and the early sign-off.
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) place check placed-checks
+	$(MAKE) equiv
+	$(MAKE) early
+
 clean:
 	rm -rf $(BUILD)/$(VARIANT)

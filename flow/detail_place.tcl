@@ -10,10 +10,10 @@ source $::env(FLOW_DIR)/read.tcl
 
 buffer_ports -inputs -outputs
 
-# scan_en and test_mode are constant in functional mode, so only this
-# option gives them a buffer tree with the fanout limit kept.
+# The repair hook also buffers scan_en and test_mode, which are constant in
+# functional mode, to the fanout limit.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source $::env(REPAIR_DESIGN_HOOK)
 
 # ---------------------------------------------------------------------------
 # Timing and legal placement

@@ -21,7 +21,7 @@ export SCAN_SWAP SCAN_CELLS SCAN_CHAIN_PLAN SCAN_BAND SCAN_ASYNC_PORTS SCAN_GATE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_ARGS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 export FLOW_DIR := flow
 
-.PHONY: synth floorplan macros pins pdn scan place check early equiv image FORCE
+.PHONY: synth floorplan macros pins pdn scan place check placed-checks early equiv image FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(LAYOUT)/1_floorplan.odb
@@ -146,6 +146,13 @@ $(PLACED).odb: $(STAMPS)/detail_place
 check: $(PLACED).odb
 	$(PYTHON) scripts/check_floorplan.py --layout $(LAYOUT) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 		--settings flow/settings.mk
+
+# Unconstrained endpoints, SDC objects that match nothing, illegal macros
+# and unconnected supply pins fail the build.
+placed-checks: $(PLACED).odb
+	$(call stage,placed_checks,$(PLACED).odb,placed_checks.tcl)
+	@if grep -HE "Warning: .*(not found|matches no|no objects)" $(LOGS)/*.log; then \
+		echo "placed checks: a constraint matches nothing"; exit 1; fi
 
 equiv: EQUIV_DIR = $(realpath $(FLOW_BUILD))/equiv
 equiv: $(PLACED).odb

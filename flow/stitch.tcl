@@ -255,5 +255,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The chain-end gates need their supply pins on the grid
+global_connect
+
 write_db  $::env(OUT).odb
 write_def $::env(OUT).def
