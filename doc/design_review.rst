@@ -13,26 +13,26 @@ The plan was reviewed before design work by working concrete cases through
 it, and each fault below was shown with a failing case. Rows DR-1 to DR-12
 come from that review and rows S-1 to S-6 from a second reading of the plan.
 Every fault is fixed in Porirua-DPP Specification, whose sections the fix
-column cites unless it names Porirua-DPP Interface. A test marked planned has
-not run yet.
+column cites unless it names Porirua-DPP Interface. A test marked passes ran
+and passed on the committed RTL, and one marked planned has not run yet.
 
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | id    | failing case                             | severity | fix                                  | test or run        |
 +=======+==========================================+==========+======================================+====================+
-| DR-1  | With two alternating bitrev orders bin 0 | serious  | Frame f uses the order P^f with P(n) | bins (planned)     |
+| DR-1  | With two alternating bitrev orders bin 0 | serious  | Frame f uses the order P^f with P(n) | bins (passes)      |
 |       | comes first. A calm-air return on bins   |          | = rev(n) XOR 1, four orders in turn  |                    |
 |       | -2 to +2 splits into runs {0,1,2} and    |          | with bin -N/2 first (2.4).           |                    |
 |       | {254,255}, both narrower than a minimum  |          |                                      |                    |
 |       | width of 4, and the LOS finds nothing.   |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| DR-2  | Coefficients of 0x7FFF with the ADC      | serious  | The window output keeps a guard bit, | bins (planned)     |
+| DR-2  | Coefficients of 0x7FFF with the ADC      | serious  | The window output keeps a guard bit, | bins (passes)      |
 |       | clipped to (±2047, ±2047) at samples 32, |          | with full scale 16,384 (2.2).        |                    |
 |       | 96, 160 and 224 give A(1+j), A = 32,752, |          |                                      |                    |
 |       | after two stages, and the twiddle e^(-j  |          |                                      |                    |
 |       | pi/4) makes the real part 46,317, which  |          |                                      |                    |
 |       | wraps.                                   |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| DR-3  | A frame-count register of 4 and marks in | serious  | Marks alone set the boundaries, the  | marks (planned)    |
+| DR-3  | A frame-count register of 4 and marks in | serious  | Marks alone set the boundaries, the  | marks (passes)     |
 |       | frames 3 and 9 set boundaries that       |          | final-frame flag travels with the    |                    |
 |       | disagree, so a frame is lost or a LOS    |          | frame, a second mark replaces the    |                    |
 |       | has no azimuth.                          |          | first and is counted, and a LOS ends |                    |
@@ -40,34 +40,34 @@ not run yet.
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-4  | A fabric reset clears a table-write      | serious  | A link reset in each domain clears   | reset_sample,      |
 |       | request before its acknowledge, and the  |          | both ends of every crossing (6.3).   | reset_fabric       |
-|       | sample side takes the toggle as a write  |          |                                      | (planned)          |
+|       | sample side takes the toggle as a write  |          |                                      | (passes)           |
 |       | of zero to word 0 of the window memory.  |          |                                      |                    |
 |       | The same reset counts false events, and  |          |                                      |                    |
 |       | a sample reset can make a stale FIFO     |          |                                      |                    |
 |       | entry look valid.                        |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-5  | With the bus reset through a two-flop    | serious  | ``rst_fabric_n`` is released         | ahb, reset_fabric  |
-|       | synchronizer, a NONSEQ write in the      |          | synchronously by the system and used | (planned)          |
+|       | synchronizer, a NONSEQ write in the      |          | synchronously by the system and used | (passes)           |
 |       | first cycle after release is missed and  |          | directly (6.3).                      |                    |
 |       | answered OKAY.                           |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-6  | A sample reset while a record is offered | serious  | A fabric output register holds the   | reset_sample,      |
-|       | with ``res_ready`` low drops             |          | offered record, and a sample reset   | stall (planned)    |
+|       | with ``res_ready`` low drops             |          | offered record, and a sample reset   | stall (passes)     |
 |       | ``res_valid`` and withdraws the record   |          | drops only the entries behind it     |                    |
 |       | before its handshake.                    |          | (Interface 5.1).                     |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| DR-7  | LOS 1 accepts a run with sum 5,000 and   | serious  | The best-run registers are cleared   | classify (planned) |
+| DR-7  | LOS 1 accepts a run with sum 5,000 and   | serious  | The best-run registers are cleared   | classify (passes)  |
 |       | the only run of LOS 2 has sum 3,000, so  |          | through the same gate when windfit   |                    |
 |       | LOS 2 reports the centroid of LOS 1.     |          | takes each result (2.8).             |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-8  | A fabric reset alone leaves run and the  | serious  | The sample link reset clears the     | reset_fabric       |
-|       | old configuration in the sample shadows, |          | shadows, the configuration is sent   | (planned)          |
+|       | old configuration in the sample shadows, |          | shadows, the configuration is sent   | (passes)           |
 |       | so the pipeline runs while run reads 0   |          | again, and table accesses are        |                    |
 |       | and a table write meets the window       |          | refused unless stopped (6.4).        |                    |
 |       | memory in use.                           |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-9  | One-frame LOS with ``mark_revolution``   | serious  | n < 3 or D < 65536 gives a no-fit    | revolutions        |
-|       | on consecutive strobes give revolutions  |          | record that never reaches the        | (planned)          |
+|       | on consecutive strobes give revolutions  |          | record that never reaches the        | (passes)           |
 |       | of one or two LOS, or three at one       |          | divider (2.9).                       |                    |
 |       | azimuth, and the solve divides by zero.  |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
@@ -83,7 +83,7 @@ not run yet.
 |       | cells.                                   |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-12 | A 2,000 x 1,250 um core with uniform     | minor    | The die is set at 1.6 first, and the | floorplan check in |
-|       | margins gives a die ratio of 1.58 to     |          | span and the classifier reasoning    | CI (planned)       |
+|       | margins gives a die ratio of 1.58 to     |          | span and the classifier reasoning    | CI (passes)        |
 |       | 1.59, the accumulator span was given as  |          | are corrected (8.1, 10.4, 2.8).      |                    |
 |       | 1,123 um instead of 1,163 um, and two    |          |                                      |                    |
 |       | run ends one bin apart were overlooked.  |          |                                      |                    |
@@ -91,30 +91,30 @@ not run yet.
 | S-1   | The link reset asserted asynchronously   | serious  | The surviving domain asserts its     | reset_sample,      |
 |       | from the other domain clears crossing    |          | link reset synchronously through two | reset_fabric,      |
 |       | flops in mid-cycle while their own       |          | flops, and incoming toggles and      | reset_both         |
-|       | domain keeps running, which makes false  |          | pointers pass three flops (6.3).     | (planned)          |
+|       | domain keeps running, which makes false  |          | pointers pass three flops (6.3).     | (passes)           |
 |       | events and torn records there.           |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | S-2   | A revolution of one or two LOS that ends | serious  | No copy below three LOS, and the     | revolutions        |
-|       | while the previous solve runs copies its |          | no-fit record queues behind the      | (planned)          |
+|       | while the previous solve runs copies its |          | no-fit record queues behind the      | (passes)           |
 |       | sums over the solver's.                  |          | running solve (2.9, 4.3).            |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | S-3   | The first LOS after a start enters the   | serious  | It is flagged no_azimuth and left    | revolutions, marks |
-|       | fit with an azimuth that was never       |          | out of the sums (3.2).               | (planned)          |
+|       | fit with an azimuth that was never       |          | out of the sums (3.2).               | (passes)           |
 |       | supplied.                                |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | S-4   | Leaving background mode during a refresh | serious  | The mode is taken per LOS at its     | background         |
-|       | lets a normal LOS overwrite the sums     |          | first sample and OR'd with refresh   | (planned)          |
+|       | lets a normal LOS overwrite the sums     |          | first sample and OR'd with refresh   | (passes)           |
 |       | that the refresh reads, or loses its     |          | busy at the accumulator, and         |                    |
 |       | frames unseen.                           |          | ``STATUS.bg_busy`` shows the refresh |                    |
 |       |                                          |          | (3.4).                               |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| S-5   | A table access just after a start is     | serious  | Accepted only with run 0, no         | ahb (planned)      |
+| S-5   | A table access just after a start is     | serious  | Accepted only with run 0, no         | ahb (passes)       |
 |       | accepted on a stopped status reported    |          | configuration pending, and stopped   |                    |
 |       | before the start.                        |          | reported since the last change of    |                    |
 |       |                                          |          | run was acknowledged (Interface 4).  |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | S-6   | With LOS work taking the shared          | minor    | LOS centroid and velocity use a      | revolutions        |
-|       | multiplier and divider first, the solve  |          | divider and multiplier of their own, | (planned)          |
+|       | multiplier and divider first, the solve  |          | divider and multiplier of their own, | (passes)           |
 |       | length depends on how many LOS end       |          | and only the solve and the refresh   |                    |
 |       | during it, so the wind record has no     |          | share (2.9).                         |                    |
 |       | fixed time.                              |          |                                      |                    |

@@ -450,11 +450,9 @@ length is fixed (section 4.2).
 --------------------------------
 
 A background LOS that is not skipped is accumulated normally but makes no
-record. When the first bin of its final frame reaches the accumulator,
-``refresh_busy`` rises, so that the LOS after it is already skipped when its
-first bin arrives in the cycle after that frame's last bin. Once the last bin
-has been written, the normalizer folds the sums into the background and
-refreshes the reciprocal for n = 0 to N-1::
+record. Once the last bin of its final frame has been accumulated,
+``refresh_busy`` rises in the next cycle, and the normalizer folds the sums
+into the background and refreshes the reciprocal for n = 0 to N-1::
 
     T    = usat32(S(n) >> BG_SHIFT)
     Bn   = min(2^32 - 1, B(n) - (B(n) >> BG_ALPHA) + (T >> BG_ALPHA))
@@ -464,9 +462,12 @@ refreshes the reciprocal for n = 0 to N-1::
 S(n) is read from ``u_acc_lo`` and ``u_acc_hi``, which are idle because the
 accumulator drops frames meanwhile. ``BG_SHIFT`` and ``BG_ALPHA`` are taken
 at the start of the refresh. The division uses the shared divider, which is
-granted to the refresh only while no solve runs, so the refresh has no fixed
-length. When entry N-1 has been written, ``refresh_busy`` falls and a bg_done
-event is raised.
+granted to the refresh only while no solve runs. Each entry takes 24 cycles
+when the divider is granted at once (6 cycles of reads and writes and 18 of
+division), and longer by the cycles that the request waits for the grant.
+``refresh_busy`` falls 5 + 24N cycles after the last bin of the final frame
+reached the accumulator when no solve intervenes, 6,149 cycles at N = 256,
+and a bg_done event is raised in the next cycle.
 
 3 Operation
 ===========
@@ -524,7 +525,9 @@ revolution.
 
 The mode of a LOS is ``CTRL.bg_mode`` at its first sample, so the mode
 changes only at LOS boundaries. At the accumulator a LOS is skipped when
-``refresh_busy`` is 1 at its first bin. A skipped LOS is dropped for its
+``refresh_busy`` is 1 at its first bin, or when its first bin follows the
+last bin of a background final frame whose refresh has not started yet, as
+always happens to the LOS right after a background LOS. A skipped LOS is dropped for its
 whole length, even if the refresh ends meanwhile, and each dropped frame
 raises a dropped_frame event. Background and skipped LOS make no record, do
 not touch the wind sums, and their revolution flags are ignored. Only a
@@ -550,17 +553,26 @@ all zero when there is no fit.
 -----------------
 
 Record timing is fixed, so that the reference model gives the stream cycle
-at which each record is written to the result FIFO. The two latencies are
-set by the RTL and given in the following table.
+at which each record is written to the result FIFO. The latencies of the
+RTL are given in the following table. A sample is counted at the clk_sample
+edge at which the port flops take it, and a record at the edge at which the
+FIFO takes it.
 
 +-----------+--------------------------------------------------------------+-----------------+
 | symbol    | from, to                                                     | cycles          |
 +===========+==============================================================+=================+
-| L_LOS     | last sample of the final frame at the ports, LOS record      |                 |
+| L_ACC     | first sample of a frame at the ports, its first bin at the   | 536             |
+|           | accumulator                                                  |                 |
++-----------+--------------------------------------------------------------+-----------------+
+| L_LOS     | last sample of the final frame at the ports, LOS record      | 568             |
 |           | written                                                      |                 |
 +-----------+--------------------------------------------------------------+-----------------+
-| L_SOLVE   | revolution-end LOS record written, its wind record written   |                 |
+| L_SOLVE   | revolution-end LOS record written, its wind record written   | 300             |
 +-----------+--------------------------------------------------------------+-----------------+
+
+LOS records come a multiple of N cycles apart, and L_SOLVE is a multiple
+of neither 128 nor 256, so a fit record never falls on the cycle of a LOS
+record.
 
 L_SOLVE must not exceed 3N - 2. The shortest revolution that can be solved
 is three one-frame LOS, so a solve is done before the next can start. The
