@@ -357,57 +357,30 @@ module dpp_registers #(
   // Read data
   // ===========================================================================
 
-  // Read data is registered at the end of the address phase. A write in its
-  // data phase at that moment is read as the value it stores, so a read right
-  // behind a write returns the new value.
-  logic [31:0] current_data;
-  logic [31:0] written_data;
-  logic        write_hit;
-
+  // Read data is registered at the end of the address phase. Each register is
+  // read as the value it holds after that edge, so a read right behind a
+  // write returns the written value.
   always_comb begin
     case (read_addr)
-      ADDR_ID:             current_data = ID_VALUE;
-      ADDR_CTRL:           current_data = {30'd0, bg_mode, run};
-      ADDR_STATUS:         current_data = {27'd0, res_valid, cfg_pending || cfg_write, status_link_up, status_bg_busy, stop_next};
-      ADDR_IRQ_STATUS:     current_data = {28'd0, irq_status, res_valid};
-      ADDR_IRQ_ENABLE:     current_data = {28'd0, irq_enable};
-      ADDR_THRESHOLD:      current_data = {16'd0, threshold};
-      ADDR_CLOUD_LEVEL:    current_data = {16'd0, cloud_level};
-      ADDR_CLASSIFY:       current_data = {16'd0, 8'd0, min_width};
-      ADDR_NORM_SHIFT:     current_data = {26'd0, norm_shift};
-      ADDR_VEL_SCALE:      current_data = {16'd0, vel_scale};
-      ADDR_GAIN:           current_data = {gain_v, gain_h};
-      ADDR_BG_CONFIG:      current_data = {20'd0, bg_alpha, 2'd0, bg_shift};
-      ADDR_LOS_MAX_FRAMES: current_data = {18'd0, los_max_frames};
-      ADDR_OVERFLOW:       current_data = {16'd0, overflow_total};
-      ADDR_MARK_ERROR:     current_data = {16'd0, mark_error_total};
-      ADDR_DROPPED:        current_data = {16'd0, dropped_total};
-      ADDR_SPECTRUM_MAX:   current_data = {16'd0, status_spectrum_max};
-      default:             current_data = '0;
+      ADDR_ID:             reg_rdata = ID_VALUE;
+      ADDR_CTRL:           reg_rdata = {30'd0, write_ctrl ? reg_wdata[1:0] : {bg_mode, run}};
+      ADDR_STATUS:         reg_rdata = {27'd0, res_valid, cfg_pending || cfg_write, status_link_up, status_bg_busy, stop_next};
+      ADDR_IRQ_STATUS:     reg_rdata = {28'd0, irq_status_next, res_valid};
+      ADDR_IRQ_ENABLE:     reg_rdata = {28'd0, write_irq_enable ? reg_wdata[3:0] : irq_enable};
+      ADDR_THRESHOLD:      reg_rdata = {16'd0, write_threshold ? reg_wdata[15:0] : threshold};
+      ADDR_CLOUD_LEVEL:    reg_rdata = {16'd0, write_cloud_level ? reg_wdata[15:0] : cloud_level};
+      ADDR_CLASSIFY:       reg_rdata = {16'd0, 8'd0, write_classify ? reg_wdata[7:0] : min_width};
+      ADDR_NORM_SHIFT:     reg_rdata = {26'd0, write_norm_shift ? reg_wdata[5:0] : norm_shift};
+      ADDR_VEL_SCALE:      reg_rdata = {16'd0, write_vel_scale ? reg_wdata[15:0] : vel_scale};
+      ADDR_GAIN:           reg_rdata = write_gain ? reg_wdata : {gain_v, gain_h};
+      ADDR_BG_CONFIG:      reg_rdata = {20'd0, write_bg_config ? {reg_wdata[11:8], 2'd0, reg_wdata[5:0]} : {bg_alpha, 2'd0, bg_shift}};
+      ADDR_LOS_MAX_FRAMES: reg_rdata = {18'd0, write_los_max_frames ? reg_wdata[13:0] : los_max_frames};
+      ADDR_OVERFLOW:       reg_rdata = {16'd0, overflow_next};
+      ADDR_MARK_ERROR:     reg_rdata = {16'd0, mark_error_next};
+      ADDR_DROPPED:        reg_rdata = {16'd0, dropped_next};
+      ADDR_SPECTRUM_MAX:   reg_rdata = {16'd0, status_spectrum_max};
+      default:             reg_rdata = '0;
     endcase
   end
-
-  always_comb begin
-    case (read_addr)
-      ADDR_CTRL:           written_data = {30'd0, reg_wdata[1:0]};
-      ADDR_IRQ_STATUS:     written_data = {28'd0, irq_status_next, res_valid};
-      ADDR_IRQ_ENABLE:     written_data = {28'd0, reg_wdata[3:0]};
-      ADDR_THRESHOLD:      written_data = {16'd0, reg_wdata[15:0]};
-      ADDR_CLOUD_LEVEL:    written_data = {16'd0, reg_wdata[15:0]};
-      ADDR_CLASSIFY:       written_data = {24'd0, reg_wdata[7:0]};
-      ADDR_NORM_SHIFT:     written_data = {26'd0, reg_wdata[5:0]};
-      ADDR_VEL_SCALE:      written_data = {16'd0, reg_wdata[15:0]};
-      ADDR_GAIN:           written_data = reg_wdata;
-      ADDR_BG_CONFIG:      written_data = {20'd0, reg_wdata[11:8], 2'd0, reg_wdata[5:0]};
-      ADDR_LOS_MAX_FRAMES: written_data = {18'd0, reg_wdata[13:0]};
-      ADDR_OVERFLOW:       written_data = {16'd0, overflow_next};
-      ADDR_MARK_ERROR:     written_data = {16'd0, mark_error_next};
-      ADDR_DROPPED:        written_data = {16'd0, dropped_next};
-      default:             written_data = current_data;
-    endcase
-  end
-
-  assign write_hit = reg_write && reg_waddr == reg_raddr;
-  assign reg_rdata = write_hit ? written_data : current_data;
 
 endmodule

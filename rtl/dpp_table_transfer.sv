@@ -124,9 +124,7 @@ module dpp_table_transfer (
   end
 
   // An access already handed to the datapath runs to its done pulse even
-  // when a link reset drops it, and no new one is issued before that. Its
-  // done pulse then finds no request pending and leaves the acknowledge as
-  // it is.
+  // when a link reset drops it, and no new one is issued before that.
   always_ff @(posedge clk_sample or negedge sample_rst_n) begin
     if (!sample_rst_n) begin
       tbl_req     <= 1'b0;
