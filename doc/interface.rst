@@ -116,6 +116,10 @@ An ERROR response takes two cycles, ``ahb_hresp`` high with
 has no effect and a refused read returns zero. Read data is valid in the last
 cycle of the data phase.
 
+Outside the data phase of a read, ``ahb_hrdata`` holds its value. It is zero
+during an ERROR response and may change in the cycle in which a table write
+completes.
+
 A register write takes effect at the end of its data phase. A read whose
 data phase follows it returns the new value.
 

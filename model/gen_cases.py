@@ -390,6 +390,9 @@ def classify_case():
     los(band(N // 2 - 5, N // 2 - 3, 15.0) + [(N // 2 - 1, 30.0)], 2000)
     los(band(N // 2 - 4, N // 2 - 1, 20.0), 2400)
 
+    # Run rising past the cloud level after a first bin below it
+    los([(60, 25.0), (61, 45.0), (62, 70.0), (63, 70.0)], 3400)
+
     # Run from bin 0, two runs over two frames, nothing at all
     los(band(-N // 2, -N // 2 + 3, 20.0), 2800)
     los(band(-40, -37, 20.0) + band(50, 53, 20.0), 3200, frames=2)
@@ -445,6 +448,8 @@ def write_case(directory, case, eco):
     write_hex(folder / "stim.hex", case.stim, 10)
     write_hex(folder / "expect.hex", [record.word for record in result.records], 16)
     write_hex(folder / "expect_cycle.hex", [record.cycle for record in result.records], 8)
+    counts = [result.mark_errors, result.dropped_frames, result.bg_done, result.spectrum_max]
+    write_hex(folder / "counts.hex", counts, 8)
     if case.background:
         write_hex(folder / "expect_bg.hex", [(level << 16) | reciprocal for level, reciprocal in result.background],
                   12)

@@ -22,6 +22,7 @@ module dpp_tb;
   localparam int OPS_MAX      = 8;
   localparam int BUS_TIMEOUT  = 400;
   localparam int FIFO_ENTRIES = 16;
+  localparam int COUNTS       = 4;
 
   // register map
   localparam logic [11:0] ADDR_ID               = 12'h000;
@@ -96,9 +97,15 @@ module dpp_tb;
     forever #(period_sample / 2.0) clk_sample = ~clk_sample;
   end
 
+  // clk_fabric stays low while paused, and keeps its phase
+  bit fabric_paused = 0;
+
   initial begin
     #(FABRIC_PHASE);
-    forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
+    forever begin
+      #(FABRIC_PERIOD / 2.0);
+      if (!fabric_paused || clk_fabric) clk_fabric = ~clk_fabric;
+    end
   end
 
   // =========================================================================
@@ -184,6 +191,7 @@ module dpp_tb;
   logic [63:0] expect_words  [0:RECORDS_MAX];
   logic [31:0] expect_cycles [0:RECORDS_MAX];
   logic [47:0] expect_bg     [0:TABLE_MAX];
+  logic [31:0] expect_counts [0:COUNTS];
 
   int          regs_count;
   int          stim_count;
@@ -192,7 +200,6 @@ module dpp_tb;
   int          start_write;
   logic [31:0] start_value;
   logic [31:0] ctrl_value;
-  bit          background_case;
 
   function automatic int vector_count(input logic [63:0] first, input int limit, input string file);
     if (&first[31:0] || $isunknown(first)) begin
@@ -225,6 +232,11 @@ module dpp_tb;
       fail("expect.hex and expect_cycle.hex differ in length");
     if (stim_count > 0 && stim_words[1][24] !== 1'b1) fail("stream cycle 0 carries no sample");
 
+    // event counts: mark errors, dropped frames, refreshes, SPECTRUM_MAX
+    expect_counts[0] = '1;
+    $readmemh({folder, "counts.hex"}, expect_counts);
+    if (vector_count(64'(expect_counts[0]), COUNTS, "counts.hex") != COUNTS) fail("counts.hex holds too few counts");
+
     bg_count = 0;
     if (test_name == "background") begin
       expect_bg[0] = '1;
@@ -233,12 +245,10 @@ module dpp_tb;
     end
 
     // the first CTRL write with run set starts the stream
-    start_write     = 0;
-    ctrl_value      = '0;
-    background_case = 0;
+    start_write = 0;
+    ctrl_value  = '0;
     for (int index = 1; index <= regs_count; index++) begin
       if (regs_words[index][43:32] == ADDR_CTRL) begin
-        background_case |= regs_words[index][1];
         if (start_write == 0) ctrl_value = regs_words[index][31:0];
         if (start_write == 0 && regs_words[index][0]) start_write = index;
       end
@@ -577,12 +587,14 @@ module dpp_tb;
   bit  stream_halt         = 0;
   bit  stream_origin_valid = 0;
   bit  stream_marks_only   = 0;
+  int  stream_burst        = 0;
   int  stream_length       = 0;
   int  stream_requests     = 0;
   real stream_origin       = 0.0;
 
   localparam int MARK_FIRST  = 40;
   localparam int MARK_SECOND = 50;
+  localparam int BURST_END   = 100;
 
   task automatic drive_sample(input logic [38:0] word);
     mark_valid      = word[38];
@@ -608,7 +620,8 @@ module dpp_tb;
         end
         #(DRIVE_DELAY);
         if (index == stream_length || stream_halt) break;
-        if (stream_marks_only) drive_sample({index == MARK_FIRST || index == MARK_SECOND, 1'b0, 12'h5A5, 1'b1, 24'h0});
+        if (stream_burst > 0) drive_sample({index >= MARK_FIRST && index < MARK_FIRST + stream_burst, 1'b0, 12'h2D2, 1'b1, 24'h0});
+        else if (stream_marks_only) drive_sample({index == MARK_FIRST || index == MARK_SECOND, 1'b0, 12'h5A5, 1'b1, 24'h0});
         else drive_sample(stim_words[index + 1]);
       end
       drive_sample('0);
@@ -680,16 +693,6 @@ module dpp_tb;
     for (int cycle = frame * fft_points; cycle < (frame + 1) * fft_points && cycle < stim_count; cycle++)
       marks += int'(stim_words[cycle + 1][38]);
     return marks;
-  endfunction
-
-  function automatic int expected_mark_errors();
-    int errors = 0;
-    int marks;
-    for (int frame = 0; frame * fft_points < stim_count; frame++) begin
-      marks = marks_in_frame(frame);
-      if (marks > 1) errors += marks - 1;
-    end
-    return errors;
   endfunction
 
   function automatic int los_frame_limit();
@@ -917,6 +920,30 @@ module dpp_tb;
     note("registers, sizes, pipelining, tables and interrupts");
   endtask
 
+  // A burst of marks in one frame while clk_fabric is stopped. Every mark
+  // after the first is an event, and all of them must reach the counter once
+  // the clock runs again.
+  task automatic mark_burst_while_paused();
+    localparam int MARKS = 32;
+    ctrl_value = 32'h1;
+    reg_write(ADDR_CTRL, ctrl_value);
+    wait_status(LINK_UP | CFG_PENDING, LINK_UP, 200, "start for the mark burst");
+    stream_burst = MARKS;
+    start_stream(200, 1);
+    wait_stream_cycle(MARK_FIRST - 10, 0.0);
+    fabric_paused = 1;
+    wait_stream_cycle(BURST_END, 0.0);
+    fabric_paused = 0;
+    wait (!stream_busy);
+    stream_burst = 0;
+    stop_run();
+    check_quiet(50, "after the mark burst");
+    reg_expect(ADDR_MARK_ERROR_COUNT, MARKS - 1, "mark burst with clk_fabric stopped");
+    reg_write(ADDR_MARK_ERROR_COUNT, 32'h0);
+    reg_write(ADDR_IRQ_STATUS, IRQ_MARK_ERROR);
+    note($sformatf("%0d marks in one frame with clk_fabric stopped", MARKS));
+  endtask
+
   // =========================================================================
   // Reset sweeps
   // =========================================================================
@@ -1140,6 +1167,7 @@ module dpp_tb;
 
     // setup and start, with a table access right behind it in the ahb run
     wait_table_ready("before the case");
+    clear_counters();
     write_setup(1);
     ctrl_value = start_value;
     op_count = 3;
@@ -1258,15 +1286,25 @@ module dpp_tb;
     note($sformatf("%0d records kept, %0d lost to overflow, in order", received, lost));
   endtask
 
+  // counters cleared before the case, compared with the model after it
+  task automatic clear_counters();
+    reg_write(ADDR_IRQ_STATUS, IRQ_OVERFLOW | IRQ_BG_DONE | IRQ_MARK_ERROR);
+    reg_write(ADDR_OVERFLOW_COUNT, 32'h0);
+    reg_write(ADDR_MARK_ERROR_COUNT, 32'h0);
+    reg_write(ADDR_DROPPED_FRAMES, 32'h0);
+  endtask
+
   task automatic check_counters();
-    int          mark_errors = expected_mark_errors();
-    logic [31:0] dropped;
+    logic [31:0] status;
     fabric_cycles(10);
-    reg_expect(ADDR_MARK_ERROR_COUNT, mark_errors, "mark errors");
+    reg_expect(ADDR_MARK_ERROR_COUNT, expect_counts[1], "mark errors");
+    reg_expect(ADDR_DROPPED_FRAMES, expect_counts[2], "dropped frames");
+    reg_expect(ADDR_SPECTRUM_MAX, expect_counts[4], "SPECTRUM_MAX");
     if (test_name != "stall") reg_expect(ADDR_OVERFLOW_COUNT, 32'h0, "overflow count");
-    reg_read(ADDR_DROPPED_FRAMES, dropped);
-    if (!background_case && dropped !== 0) fail($sformatf("%0d frames dropped outside background mode", dropped));
-    note($sformatf("mark errors %0d", mark_errors));
+    reg_read(ADDR_IRQ_STATUS, status);
+    if (((status & IRQ_BG_DONE) != 0) != (expect_counts[3] != 0))
+      fail($sformatf("IRQ_STATUS.bg_done %0d after %0d refreshes", (status & IRQ_BG_DONE) != 0, expect_counts[3]));
+    note($sformatf("mark errors %0d, dropped frames %0d, refreshes %0d", expect_counts[1], expect_counts[2], expect_counts[3]));
   endtask
 
   // stop while a solve runs
@@ -1360,6 +1398,81 @@ module dpp_tb;
     note($sformatf("background table %0d/%0d match, %0d frames dropped", bg_count - mismatches, bg_count, dropped));
   endtask
 
+  // A stop and a restart while the refresh runs. The refresh reads its sums
+  // to the end, and the frames that follow the restart are dropped, so the
+  // table comes out as after an uninterrupted run.
+  task automatic restart_during_refresh();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [47:0] table_word;
+    int          base;
+    int          mismatches = 0;
+
+    wait_table_ready("before the restart run");
+    write_setup(1);
+    ctrl_value = start_value;
+    reg_write(ADDR_CTRL, start_value);
+    wait_status(LINK_UP | CFG_PENDING, LINK_UP, 200, "start of the restart run");
+    base = received_data.size();
+    start_stream(stim_count, 0);
+    wait (stream_origin_valid);
+    for (int index = start_write + 1; start_write > 0 && index <= regs_count; index++) begin
+      reg_write(regs_words[index][43:32], regs_words[index][31:0]);
+      if (regs_words[index][43:32] == ADDR_CTRL) ctrl_value = regs_words[index][31:0];
+    end
+    wait_status(BG_BUSY, BG_BUSY, 4000, "refresh in the restart run");
+
+    // stop and start again at once, then stop once the restart has filled the pipeline
+    ctrl_value[0] = 1'b0;
+    reg_write(ADDR_CTRL, ctrl_value);
+    wait_status(CFG_PENDING, 32'h0, 100, "stop during the refresh");
+    ctrl_value[0] = 1'b1;
+    reg_write(ADDR_CTRL, ctrl_value);
+    wait_status(CFG_PENDING, 32'h0, 100, "restart during the refresh");
+    reg_read(ADDR_STATUS, status);
+    if ((status & BG_BUSY) == 0) fail("refresh over before the restart");
+    repeat (int'(4 * fft_points * period_sample / FABRIC_PERIOD)) @(posedge clk_fabric);
+    stream_halt = 1;
+    stop_run();
+    wait (!stream_busy);
+    if (received_data.size() != base || res_valid === 1'b1) fail("record offered in the restart run");
+
+    for (int entry = 0; entry < bg_count && entry < fft_points; entry++) begin
+      reg_read(ADDR_BACKGROUND + 12'(entry * 8), data);
+      table_word[47:16] = data;
+      reg_read(ADDR_BACKGROUND + 12'(entry * 8 + 4), data);
+      table_word[15:0] = data[15:0];
+      if (table_word !== expect_bg[entry + 1]) begin
+        if (mismatches < 5) fail($sformatf("background entry %0d is %012h after a restart, expected %012h", entry, table_word, expect_bg[entry + 1]));
+        mismatches++;
+      end
+    end
+    note($sformatf("restart during the refresh, table %0d/%0d match", bg_count - mismatches, bg_count));
+  endtask
+
+  // Marks from the first cycle after a fabric reset that met a running
+  // pipeline. CTRL.run is 0 after the reset, so none may count.
+  task automatic marks_after_fabric_reset();
+    logic [31:0] count;
+    prepare_running();
+    @(posedge clk_sample);
+    #(DRIVE_DELAY);
+    drive_sample({1'b0, 1'b0, 12'h0, 1'b1, 24'h0});
+    fabric_cycles(4);
+    reset_pulse(0, 1);
+    repeat (40) begin
+      drive_sample({1'b1, 1'b0, 12'h3C3, 1'b1, 24'h0});
+      @(posedge clk_sample);
+      #(DRIVE_DELAY);
+    end
+    drive_sample('0);
+    check_table_gate("marks after a fabric reset");
+    reg_read(ADDR_MARK_ERROR_COUNT, count);
+    if (count !== 32'h0) fail($sformatf("%0d mark errors counted after a fabric reset", count));
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after a fabric reset");
+    note("marks after a fabric reset ignored");
+  endtask
+
   // =========================================================================
   // Main
   // =========================================================================
@@ -1419,6 +1532,8 @@ module dpp_tb;
       check_transfers();
     end
     if (failures == 0 && reset_run) reset_sweeps();
+    if (failures == 0 && fabric_domain) marks_after_fabric_reset();
+    if (failures == 0 && test_name == "background") restart_during_refresh();
     if (failures == 0 && test_name == "revolutions") stop_during_solve();
     if (failures == 0) begin
       if (test_name == "stall") ready_mode = READY_LOW;
@@ -1429,6 +1544,7 @@ module dpp_tb;
       if (test_name == "workload") report_workload();
       if (test_name == "background") check_background_table();
       if (test_name == "ahb") check_mark_interrupt();
+      if (test_name == "ahb") mark_burst_while_paused();
     end
 
     fabric_cycles(5);

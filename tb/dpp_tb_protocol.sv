@@ -27,21 +27,26 @@ module dpp_tb_protocol (
 
   bit          previous_seen;
   bit          data_phase;
+  bit          register_read_phase;
   bit          read_phase;
+  bit          table_write_phase;
   logic        previous_valid;
   logic        previous_ready;
   logic [63:0] previous_data;
   logic        previous_hresp;
   logic        previous_hreadyout;
+  logic [31:0] previous_hrdata;
   real         previous_time;
   real         reset_time;
 
   initial begin
-    errors        = 0;
-    previous_seen = 0;
-    data_phase    = 0;
-    read_phase    = 0;
-    reset_time    = -1.0;
+    errors              = 0;
+    previous_seen       = 0;
+    data_phase          = 0;
+    register_read_phase = 0;
+    read_phase          = 0;
+    table_write_phase   = 0;
+    reset_time          = -1.0;
   end
 
   always @(negedge rst_fabric_n) reset_time = $realtime;
@@ -57,9 +62,11 @@ module dpp_tb_protocol (
 
   always @(negedge clk_fabric) begin
     if (rst_fabric_n !== 1'b1 || armed !== 1'b1) begin
-      previous_seen = 0;
-      data_phase    = 0;
-      read_phase    = 0;
+      previous_seen       = 0;
+      data_phase          = 0;
+      register_read_phase = 0;
+      read_phase          = 0;
+      table_write_phase   = 0;
 
       // outputs held in fabric reset
       if (armed === 1'b1 && rst_fabric_n === 1'b0) begin
@@ -69,9 +76,11 @@ module dpp_tb_protocol (
       end
     end else begin
       if (reset_time > previous_time) begin
-        previous_seen = 0;
-        data_phase    = 0;
-        read_phase    = 0;
+        previous_seen       = 0;
+        data_phase          = 0;
+        register_read_phase = 0;
+        read_phase          = 0;
+        table_write_phase   = 0;
       end
 
       // known control outputs
@@ -98,13 +107,25 @@ module dpp_tb_protocol (
       end
 
       // register read data known; memory words may be unknown until written
-      if (data_phase && read_phase && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && $isunknown(ahb_hrdata))
+      if (data_phase && register_read_phase && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && $isunknown(ahb_hrdata))
         report("HRDATA unknown at the end of a read");
+
+      // HRDATA held outside reads, zero in ERROR, free as a table write ends
+      if (previous_seen && ahb_hrdata !== previous_hrdata) begin
+        if (ahb_hresp === 1'b1) begin
+          if (ahb_hrdata !== 32'h0) report("HRDATA nonzero during an ERROR response");
+        end else if (!(data_phase && (read_phase || table_write_phase))) begin
+          report("HRDATA changed outside the data phase of a read");
+        end
+      end
 
       // next data phase
       if (ahb_hready === 1'b1) begin
-        data_phase = (ahb_hsel === 1'b1) && (ahb_htrans[1] === 1'b1);
-        read_phase = data_phase && (ahb_hwrite === 1'b0) && (ahb_haddr < 12'h400);
+        data_phase          = (ahb_hsel === 1'b1) && (ahb_htrans[1] === 1'b1);
+        register_read_phase = data_phase && (ahb_hwrite === 1'b0) && (ahb_haddr < 12'h400);
+        read_phase          = data_phase && (ahb_hwrite === 1'b0);
+        table_write_phase   = data_phase && (ahb_hwrite === 1'b1) && (ahb_haddr >= 12'h400)
+                            && !(ahb_haddr[11] && ahb_haddr[2]);
       end
 
       previous_seen      = 1;
@@ -113,6 +134,7 @@ module dpp_tb_protocol (
       previous_data      = res_data;
       previous_hresp     = ahb_hresp;
       previous_hreadyout = ahb_hreadyout;
+      previous_hrdata    = ahb_hrdata;
     end
     previous_time = $realtime;
   end
