@@ -228,8 +228,10 @@ frame. The background table holds B(n) and R(n). All 256 entries of each
 table can be accessed, and the pipeline uses entries 0 to N-1.
 
 A table access is accepted only when ``CTRL.run`` is 0, ``STATUS.cfg_pending``
-is 0 and ``STATUS.stopped`` is 1, and is otherwise refused with ERROR. To
-load a table, software writes run to 0 and polls ``STATUS`` until stopped is 1
+is 0 and ``STATUS.stopped`` is 1, and is otherwise refused with ERROR. It is
+also refused while an access cut off by ``rst_fabric_n`` is still finishing on
+the sample side, which takes a few sample cycles. A write of an R word follows
+the same rule. To load a table, software writes run to 0 and polls ``STATUS`` until stopped is 1
 and cfg_pending is 0.
 
 A write of the R word of a background entry only stores the value in a

@@ -617,8 +617,12 @@ following table gives. Counters are 16 bits and saturate.
 +----------------+--------------------------------------------+----------------------+--------------+
 
 The sample side keeps a pending count of each event and hands it over by
-request and acknowledge. An event pending when a reset asserts may be lost,
-but no event is counted that did not happen and none is counted twice.
+request and acknowledge. A pending count holds at most 31 events of each
+kind, and later events of that kind are lost until it is handed over. A hand
+over takes about 12 sample cycles, so the limit is reached only while
+``clk_fabric`` is stopped or far slower than specified. An event pending when
+a reset asserts may be lost, but no event is counted that did not happen and
+none is counted twice.
 
 The record flags are set as follows.
 

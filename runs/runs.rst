@@ -20,6 +20,7 @@ run    commit    stage reached   WNS        WNS        TNS    hold  overflow  DR
 =====  ========  ==============  =========  =========  =====  ====  ========  ====  ==========  ========  ==============================
 R1     ed5a050   synthesis       --         --         --     --    --        --    1,418,051   51,340    ``r1_first_synthesis.rst``
 R2     0922556   placement       +0.661     +1.147     0.000  --    --        --    1,576,289   57,723    ``r2_first_placement.rst``
+R3     9502cc2   bench mutants   --         --         --     --    --        --    --          --        ``r3_mutants.rst``
 =====  ========  ==============  =========  =========  =====  ====  ========  ====  ==========  ========  ==============================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
