@@ -76,6 +76,18 @@ module dpp_fabric #(
 
   logic sample_link_rst_n;
   logic fabric_link_rst_n;
+  logic fabric_reset_released;
+
+  // The sample side learns of a bus reset from this flop, not from the port.
+  // The port arrives late in the fabric period, and a crossing that starts
+  // at a flop has the whole bound of a crossing to reach the sample side.
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      fabric_reset_released <= 1'b0;
+    end else begin
+      fabric_reset_released <= 1'b1;
+    end
+  end
 
   dpp_reset_sync u_sample_reset (
     .clk       (clk_sample),
@@ -87,7 +99,7 @@ module dpp_fabric #(
   dpp_link_reset u_sample_link_reset (
     .clk         (clk_sample),
     .own_rst_n   (sample_rst_n),
-    .other_rst_n (rst_fabric_n),
+    .other_rst_n (fabric_reset_released),
     .test_mode   (test_mode),
     .link_rst_n  (sample_link_rst_n)
   );

@@ -92,11 +92,10 @@ to     = ["u_fabric.u_sample_reset.u_sync.stage_reg", "u_fabric.u_fabric_link_re
 reason = "sample reset, released through its synchronizer; it asserts the fabric link reset through a synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes  = ["func"]
-from   = ["rst_fabric_n"]
-to     = ["u_fabric.u_sample_link_reset.u_sync.stage_reg"]
-reason = "bus reset asserts the sample link reset through a synchronizer"
+from   = ["u_fabric.fabric_reset_released"]
+reason = "bus reset level, cleared with the bus reset, asserts the sample link reset through a synchronizer"
 
 [[crossing]]
 scheme = "reset"
