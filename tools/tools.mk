@@ -58,3 +58,20 @@ define equiv_command
 	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 endef
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation of the final netlist
+# ---------------------------------------------------------------------------
+
+SIM = poppy
+
+# The kit's cell models run without their specify blocks, whose delays and
+# limits are all zero.
+define scan_sim_command
+	@mkdir -p $(SCAN_SIM_DIR)
+	@echo "scan-sim: $(words $(SCAN_LENGTHS)) chains"
+	@cd $(SCAN_SIM_DIR) && $(SIM) sim -nospecify --top dpp_scan_tb $(SIM_MODELS) \
+		$(abspath $(FINAL)/$(TOP).v) $(abspath tests/scan/dpp_scan_tb.sv) $(SCAN_LENGTHS) > sim.log 2>&1 \
+		|| { tail -20 sim.log; exit 1; }
+	@grep "^scan: chain" $(SCAN_SIM_DIR)/sim.log
+endef
