@@ -12,16 +12,21 @@ STAMPS        := $(LAYOUT)/stamps
 LOGS          := $(LAYOUT)/logs
 REPORTS       := $(LAYOUT)/reports
 PLACED        := $(LAYOUT)/6_3_place
+FINAL         := $(FLOW_BUILD)/final
 
 export PDK_REF PLATFORM_DIR TECH_LEF CELL_LEF SRAM_MACROS SRAM_LEFS SLOW_LIBS FAST_LIBS
 export TOP SDC PLACE_SITE TIE_CELLS THREADS REPORTS
 export MACRO_CHANNEL MACRO_HALO MACRO_PIN_HALO UPPER_BAND_UNITS
 export PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET PDN_SRAM_WIDTH PDN_SRAM_PITCH PDN_SRAM_OFFSET
 export SCAN_SWAP SCAN_CELLS SCAN_CHAIN_PLAN SCAN_BAND SCAN_ASYNC_PORTS SCAN_GATE_CELL
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_ARGS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_ARGS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN PORT_BUFFER
+export SPARE_PLAN SPARE_FLOP SPARE_GATES SPARE_TIE SPARE_PITCH CLASSIFY_WINDOW CLASSIFY_MAX_DENSITY
+export CTS_LEAF_FANOUT CTS_MAX_SKEW HOLD_MARGIN
+export GRT_LAYER_ADJUST GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION DRT_TIME_LIMIT FILL_CELLS
 export FLOW_DIR := flow
 
-.PHONY: synth floorplan macros pins pdn scan place check placed-checks early equiv image FORCE
+.PHONY: synth floorplan macros pins pdn scan place spares cts route final gds views check placed-checks early equiv
+.PHONY: image image-final scan-sim clock-check gds-check final-check own-checks signoff FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(LAYOUT)/1_floorplan.odb
@@ -30,6 +35,11 @@ pins:      $(LAYOUT)/3_pins.odb
 pdn:       $(LAYOUT)/4_pdn.odb
 scan:      $(LAYOUT)/5_scan.odb
 place:     $(PLACED).odb
+spares:    $(LAYOUT)/7_spares.odb
+cts:       $(LAYOUT)/8_cts.odb
+route:     $(LAYOUT)/9_2_route.odb
+final:     $(FINAL)/$(TOP).def
+gds:       $(FINAL)/$(TOP).gds
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -134,10 +144,101 @@ $(LAYOUT)/6_2_stitch.odb: $(STAMPS)/stitch
 
 $(STAMPS)/detail_place: $(LAYOUT)/6_2_stitch.odb FORCE
 	$(call stamp,detail_place,$(LAYOUT)/6_2_stitch.def $(SDC) flow/detail_place.tcl flow/report.tcl flow/read.tcl,\
-		$(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN))
+		$(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(PORT_BUFFER))
 
 $(PLACED).odb: $(STAMPS)/detail_place
 	$(call stage,6_3_place,$(LAYOUT)/6_2_stitch.odb,detail_place.tcl)
+
+# ---------------------------------------------------------------------------
+# Spare cells and clock trees
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/spares: $(PLACED).odb FORCE
+	$(call stamp,spares,$(PLACED).def $(SDC) flow/spares.tcl flow/report.tcl flow/read.tcl,\
+		$(SPARE_PLAN) $(SPARE_FLOP) $(SPARE_GATES) $(SPARE_TIE) $(SPARE_PITCH) \
+		$(CLASSIFY_WINDOW) $(CLASSIFY_MAX_DENSITY) $(PLACE_DENSITY) $(GPL_ARGS))
+
+$(LAYOUT)/7_spares.odb: $(STAMPS)/spares
+	$(call stage,7_spares,$(PLACED).odb,spares.tcl)
+
+$(STAMPS)/cts: $(LAYOUT)/7_spares.odb FORCE
+	$(call stamp,cts,$(LAYOUT)/7_spares.def $(SDC) flow/cts.tcl flow/report.tcl flow/read.tcl,\
+		$(CTS_LEAF_FANOUT) $(CTS_MAX_SKEW) $(SPARE_FLOP) $(SLEW_MARGIN) $(CAP_MARGIN) \
+		$(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(LAYOUT)/8_cts.odb: $(STAMPS)/cts
+	$(call stage,8_cts,$(LAYOUT)/7_spares.odb,cts.tcl)
+
+# ---------------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/global_route: $(LAYOUT)/8_cts.odb FORCE
+	$(call stamp,global_route,$(LAYOUT)/8_cts.def $(SDC) flow/global_route.tcl flow/report.tcl flow/read.tcl,\
+		$(GRT_LAYER_ADJUST) $(GRT_SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(HOLD_MARGIN) \
+		$(ANTENNA_CELL) $(ANTENNA_MARGIN))
+
+$(LAYOUT)/9_1_global_route.odb: $(STAMPS)/global_route
+	$(call stage,9_1_global_route,$(LAYOUT)/8_cts.odb,global_route.tcl)
+
+$(STAMPS)/detail_route: $(LAYOUT)/9_1_global_route.odb FORCE
+	$(call stamp,detail_route,$(LAYOUT)/9_1_global_route.def $(LAYOUT)/9_1_global_route.guide \
+		flow/detail_route.tcl flow/read.tcl,$(DRT_END_ITERATION) $(DRT_TIME_LIMIT))
+
+$(LAYOUT)/9_2_route.odb: $(STAMPS)/detail_route
+	$(call stage,9_2_route,$(LAYOUT)/9_1_global_route.odb,detail_route.tcl)
+
+$(STAMPS)/fill: $(LAYOUT)/9_2_route.odb FORCE
+	$(call stamp,fill,$(LAYOUT)/9_2_route.def flow/fill.tcl flow/read.tcl,$(FILL_CELLS))
+
+$(FINAL)/$(TOP).def: $(STAMPS)/fill
+	$(call stage,9_3_fill,$(LAYOUT)/9_2_route.odb,fill.tcl)
+
+$(FINAL)/$(TOP).def: export FINAL := $(FINAL)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/gds: $(FINAL)/$(TOP).def FORCE
+	$(call stamp,gds,$(FINAL)/$(TOP).def flow/gds.py,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(GDS_FILES) $(GDS_LAYER_MAP))
+
+$(FINAL)/$(TOP).gds: $(STAMPS)/gds
+	@echo "layout: gds"
+	@$(PYTHON) flow/gds.py --def $(FINAL)/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+		--gds $(GDS_FILES) --map $(GDS_LAYER_MAP) --top $(TOP) --out $@ > $(LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Each corner's parasitics and timing model come from a session of its own,
+# on constraints without the slow driving cell.
+VIEWS      := $(FLOW_BUILD)/views
+VIEW_SDC   := $(VIEWS)/$(TOP)_views.sdc
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
+
+views: $(VIEW_FILES)
+
+$(VIEW_SDC): $(SDC)
+	@mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' $(SDC) > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).def $(VIEW_SDC) flow/views.tcl flow/scale_spef.py flow/settings.mk
+	@echo "views: $*"
+	@VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES) VIEW_CAP_SCALE=$(VIEW_CAP_$*) \
+		VIEW_SDC=$(VIEW_SDC) VIEWS=$(VIEWS) FINAL=$(FINAL) PYTHON=$(PYTHON) \
+		$(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@grep "^views:" $(LOGS)/views_$*.log
+
+$(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).def flow/views.tcl
+	@echo "views: abstract and constraints"
+	@mkdir -p $(VIEWS)
+	@VIEW_CORNER=abstract VIEW_LIBS="$(VIEW_LIBS_typ)" VIEW_SDC=$(SDC) VIEWS=$(VIEWS) FINAL=$(FINAL) \
+		$(PNR) flow/views.tcl > $(LOGS)/views_abstract.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_abstract.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -166,3 +267,58 @@ image: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" DEF=$(PLACED).def \
 		IMAGE=$(LAYOUT)/placed.png openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/image.log 2>&1
 	convert $(LAYOUT)/placed.png -colors 16 PNG8:$(LAYOUT)/placed.png
+
+image-final: $(FINAL)/$(TOP).def
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" DEF=$(FINAL)/$(TOP).def \
+		IMAGE=$(FINAL)/routed.png openroad -no_init -exit scripts/routed_image.tcl > $(LOGS)/image_final.log 2>&1
+	convert $(FINAL)/routed.png -colors 16 PNG8:$(FINAL)/routed.png
+
+# ---------------------------------------------------------------------------
+# Checks of the final layout
+# ---------------------------------------------------------------------------
+
+# Floorplan, chains and the built tree's leaves
+final-check: $(FINAL)/$(TOP).def
+	$(PYTHON) scripts/check_floorplan.py --layout $(LAYOUT) --placed $(FINAL)/$(TOP).def \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --settings flow/settings.mk --built-tree
+
+# Insertion delay and skew of both clocks at every corner, one corner a
+# session, on the views' parasitics
+clock-check: $(VIEW_FILES)
+	@status=0; \
+	$(foreach corner,$(VIEW_CORNERS), \
+		LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" DEF=$(FINAL)/$(TOP).def SDC=$(SDC) \
+		LIBS="$(VIEW_LIBS_$(corner))" SPEF=$(VIEWS)/$(TOP)_$(corner).spef CORNER=$(corner) \
+		CLOCKS="$(CLOCK_NAMES)" MAX_LATENCY=$(MAX_INSERTION) MAX_SKEW=$(MAX_SKEW) \
+		openroad -no_init -exit scripts/check_clock_tree.tcl > $(LOGS)/clock_check_$(corner).log 2>&1; \
+		grep -E "^(PASS|FAIL|      )" $(LOGS)/clock_check_$(corner).log; \
+		grep -q "^PASS  clock tree" $(LOGS)/clock_check_$(corner).log || status=1;) \
+	exit $$status
+
+# TopMetal2 belongs to the chip
+gds-check: $(FINAL)/$(TOP).gds
+	$(PYTHON) scripts/check_gds_layers.py --gds $< --map $(GDS_LAYER_MAP) --layers $(CHIP_LAYERS)
+
+# Chain lengths as the stitch stage built them
+SCAN_SIM_DIR := $(FLOW_BUILD)/scan_sim
+SCAN_LENGTHS  = $(shell sed -n 's/^stitch: chain \([0-9]*\) on [a-z_]*, \([0-9]*\) flops$$/+length\1=\2/p' \
+                  $(LOGS)/6_2_stitch.log)
+
+scan-sim: $(FINAL)/$(TOP).def
+	$(scan_sim_command)
+
+own-checks:
+	@status=0; \
+	for target in final-check clock-check gds-check scan-sim; do \
+		$(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; status=1; }; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+signoff: $(FINAL)/$(TOP).gds views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --out $(BUILD)/signoff/$(VARIANT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

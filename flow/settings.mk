@@ -107,6 +107,25 @@ GPL_ARGS          := -timing_driven
 SLEW_MARGIN       := 10
 CAP_MARGIN        := 10
 SETUP_MARGIN      := 0.05
+PORT_BUFFER       := sg13g2_buf_2
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Unit, flops and sets of gates. The classifier's accept term and the
+# register file take the later functional change.
+SPARE_PLAN  := u_classify 12 3 u_fabric.u_registers 8 2
+SPARE_FLOP  := sg13g2_sdfrbpq_1
+SPARE_GATES := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_and2_1 \
+               sg13g2_or2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+SPARE_TIE   := sg13g2_tielo
+SPARE_PITCH := 12
+
+# Square around the classifier's median register and the blockage figure
+# that brings its density below the core's average
+CLASSIFY_WINDOW      := 240
+CLASSIFY_MAX_DENSITY := 60
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -115,3 +134,77 @@ SETUP_MARGIN      := 0.05
 # Two sinks below the fanout limit are kept free on every leaf for the
 # flops of a later functional change.
 CTS_LEAF_FANOUT := 6
+
+# Spread of the tree's arrivals that the builder may spend. The rest of
+# the 0.6 ns budget is kept for routing and the SRAMs' early clocks.
+CTS_MAX_SKEW := 0.35
+
+# ---------------------------------------------------------------------------
+# Post-tree repair
+# ---------------------------------------------------------------------------
+
+# The SRAMs' input hold needs this much in hand at the fast corner
+HOLD_MARGIN := 0.1
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Share of each layer's capacity that global routing leaves unused
+GRT_LAYER_ADJUST := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+GRT_SETUP_MARGIN := 0.0
+
+ANTENNA_CELL   := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+
+DRT_END_ITERATION := 64
+DRT_TIME_LIMIT    := 7200
+
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+GDS_FILES     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                 $(foreach macro,$(SRAM_MACROS),$(call sram_view,gds/$(macro).gds))
+GDS_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+# Layers that belong to the chip and stay empty in the block
+CHIP_LAYERS   := TopMetal2
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+# Corners of the hand-off views with their libraries. Every corner takes
+# the kit's nominal extraction rules, which have one model only. The slow
+# and fast corners scale every capacitance by 1.12 and 0.88, the spread of
+# the kit's maximum and minimum rule sets about their middle and the corner
+# model of sign-off, so that the views time alike.
+VIEW_CORNERS   := slow typ fast
+VIEW_RULES     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEW_LIBS_slow := $(SLOW_LIBS)
+VIEW_LIBS_fast := $(FAST_LIBS)
+VIEW_LIBS_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_typ_1p20V_25C.lib))
+VIEW_CAP_slow  := 1.12
+VIEW_CAP_typ   := 1.0
+VIEW_CAP_fast  := 0.88
+
+# ---------------------------------------------------------------------------
+# Checks of the final layout
+# ---------------------------------------------------------------------------
+
+# Insertion delay and skew in each domain, over every register and SRAM
+# clock pin
+CLOCK_NAMES   := clk_sample clk_fabric
+MAX_INSERTION := 2.7
+MAX_SKEW      := 0.6
+
+# Cell and SRAM models for the scan shift simulation of the final netlist
+SIM_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(foreach macro,$(SRAM_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v)

@@ -37,6 +37,7 @@ def read_lefs(paths):
                 pin = None
             elif name and words[0] == "CLASS" and macros[name]["class"] is None:
                 macros[name]["class"] = words[1]
+                macros[name]["spacer"] = "SPACER" in words
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -97,8 +98,8 @@ class Def:
             self.blockages.append((owner, "SOFT" in words, box))
         self.nets = {}
         for words in statements(text, "NETS"):
-            pairs = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
-            self.nets[words[1]] = pairs
+            connections = " ".join(words).split(" + ")[0]
+            self.nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", connections)
         special = text[text.find("\nSPECIALNETS"):text.find("END SPECIALNETS")]
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", special))
 
@@ -122,6 +123,7 @@ def main():
     parser.add_argument("--placed", help="placed DEF, by default 6_3_place.def of the folder")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--built-tree", action="store_true", help="fail where the layout has no clock tree")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -162,7 +164,8 @@ def main():
                f"{100 * utilization:.2f}% of the core after scan insertion, target {100 * target:.0f}% "
                f"+- {100 * tolerance:.0f} points")
     placed_area = sum(lef[master]["size"][0] * lef[master]["size"][1]
-                      for master, place in placed.components.values() if master in lef)
+                      for master, place in placed.components.values()
+                      if master in lef and not lef[master].get("spacer"))
     print(f"      placed utilization {100 * placed_area / core_area:.2f}%")
 
     # ---------------------------------------------------------------------------
@@ -323,8 +326,16 @@ def main():
             pin = ins[0]
         return None
 
+    # Spare flops have their scan enable tied and stay off the chains
     scan_cells = set(settings["SCAN_CELLS"].split())
-    flops = [name for name, (master, place) in placed.components.items() if master in scan_cells]
+    tie_cells = set(settings["TIE_CELLS"].split())
+
+    def tied(instance, pin):
+        source = driver.get(pin_net.get((instance, pin)))
+        return source is not None and source[0] != "PIN" and placed.components[source[0]][0] in tie_cells
+
+    flops = [name for name, (master, place) in placed.components.items()
+             if master in scan_cells and not tied(name, "SCE")]
     domain = {name: domain_of(name) for name in flops}
     asynchronous = set(settings["SCAN_ASYNC_PORTS"].split())
 
@@ -418,12 +429,15 @@ def main():
                 tree.append(pin_net[instance, outs[0]])
     check.item("scan_en_tree", worst <= max_fanout, f"{len(tree)} nets, largest fanout {worst}")
 
-    # Clock gates and single-input cells on the clock carry it on
+    # Buffers, inverters and clock gates carry the clock on. A leaf is a net
+    # that reaches a register or SRAM clock pin, and every load on it counts
+    # toward its fanout, clock gates included.
     leaf_limit = int(settings["CTS_LEAF_FANOUT"])
     clock_nets = [placed.pins[name]["net"] for name in ("clk_sample", "clk_fabric")]
     buffered = False
-    leaves = []
+    leaves = {}
     for net in clock_nets:
+        sinks = 0
         for instance, pin in loads[net]:
             master = placed.components[instance][0]
             outs = [out for out, way in lef[master]["pins"].items() if way == "OUTPUT"]
@@ -431,12 +445,16 @@ def main():
             if (single or "GCLK" in outs) and (instance, outs[-1]) in pin_net:
                 buffered = buffered or single
                 clock_nets.append(pin_net[instance, outs[-1]])
-        sinks = [load for load in loads[net] if load[1] == "CLK" and placed.components[load[0]][0] in scan_cells]
+            elif master in scan_cells or lef[master]["class"] == "BLOCK":
+                sinks += 1
         if sinks:
-            leaves.append(len(sinks))
+            leaves[net] = len(loads[net])
     if buffered:
-        check.item("clock_leaves", max(leaves) <= leaf_limit,
-                   f"{len(leaves)} leaves, largest {max(leaves)} sinks, limit {leaf_limit}")
+        widest = max(leaves, key=leaves.get)
+        check.item("clock_leaves", leaves[widest] <= leaf_limit,
+                   f"{len(leaves)} leaves, largest {leaves[widest]} loads on {widest}, limit {leaf_limit}")
+    elif args.built_tree:
+        check.item("clock_leaves", False, "no clock tree in the layout")
     else:
         print(f"N/A   {'clock_leaves':<22} no clock tree yet, so leaf fanout is not judged")
 
