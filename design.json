@@ -67,7 +67,7 @@
     {
       "port": "rst_fabric_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
