@@ -846,28 +846,29 @@ units reach them through module ports.
 
 The die has a width-to-height ratio of exactly 1.6. It is derived first, from
 the cell and macro areas at 52% utilization, and the core sits inside it with
-margins in the same ratio. The following table gives the derivation with the
-planning estimate of the cell area. A later synthesis replaces that estimate,
-and the same steps then fix the outline.
+margins in the same ratio, rounded to whole placement sites (0.48 x 3.78 um).
+The plan estimated 660,000 um2 of cells. The following table gives the
+derivation from the synthesized netlist (52,412 cells, with the area of the
+scan flops that replace its flops), which the flow repeats on every run.
 
 +------------------------------------------+--------------------------------------+
 | quantity                                 | value                                |
 +==========================================+======================================+
-| standard cells, scan flops included,     | 660,000 um2 (estimate)               |
+| standard cells, scan flops included,     | 906,414 um2                          |
 | before clock tree and repair             |                                      |
 +------------------------------------------+--------------------------------------+
 | macros                                   | 637,831 um2                          |
 +------------------------------------------+--------------------------------------+
-| core area at 52%                         | 2,495,800 um2                        |
+| core area at 52%                         | 2,969,700 um2                        |
 +------------------------------------------+--------------------------------------+
-| core at 1.6:1, rounded                   | 2,000 x 1,250 um                     |
+| core at 1.6:1, on the site grid          | 2,177.28 x 1,360.80 um (52.12%)      |
 +------------------------------------------+--------------------------------------+
-| margins, east and west, north and south  | 16 um, 10 um                         |
+| margins, east and west, north and south  | 30.24 um, 18.90 um                   |
 +------------------------------------------+--------------------------------------+
-| die                                      | 2,032 x 1,270 um (1.6000:1)          |
+| die                                      | 2,237.76 x 1,398.60 um (1.6000:1)    |
 +------------------------------------------+--------------------------------------+
 
-The standard cells then cover about 35% of the area between the macros.
+The standard cells then cover about 39% of the area between the macros.
 
 8.2 Macro rows
 --------------
@@ -891,10 +892,12 @@ given below.
 
 Channels between macros are at least 40 um. The north and south rows start
 at the west core edge and are 1,722 um and 1,799 um long. The middle row is
-1,446 um long, which leaves a gap of about 554 um at its west end. The
-middle row's lower edge is placed at about 515 um, which gives the upper
-band about 460 um and the lower band about 380 um, in proportion to their
-cell areas (about 18,100 and 14,500 cells).
+1,446 um long, which leaves a gap of about 730 um at its west end. The
+middle row's position splits the free height between the bands in proportion
+to their cell areas, which the flow takes from the units of each band (44%
+in the upper band). In the synthesized design the middle row's lower edge
+stands at 684 um on the die, which gives the upper band about 421 um and the
+lower band about 528 um.
 
 8.3 Data path
 -------------
