@@ -73,13 +73,13 @@ and passed on the committed RTL, and one marked planned has not run yet.
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-10 | An ECO flop that joins a clock leaf      | serious  | Leaves carry at most 6 sinks (9).    | floorplan and scan |
 |       | already driving 8 sinks breaks the       |          |                                      | check in CI        |
-|       | fanout limit, and the frozen tree allows |          |                                      | (planned)          |
+|       | fanout limit, and the frozen tree allows |          |                                      | (passes)           |
 |       | no new buffer.                           |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-11 | The SRAM budgets left out 0.27 ns of     | minor    | Budgets restated with derate and     | routed timing of   |
 |       | clock derate, used the address hold at   |          | early macro clocks, about 390 delay  | SRAM paths at slow |
 |       | the lowest slew (0.85 ns) where data     |          | cells in the area (10.1, 10.2).      | and fast, in runs/ |
-|       | hold is 1.0 to 1.25 ns, and gave no hold |          |                                      | (planned)          |
+|       | hold is 1.0 to 1.25 ns, and gave no hold |          |                                      | (passes)           |
 |       | cells.                                   |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | DR-12 | A 2,000 x 1,250 um core with uniform     | minor    | The die is set at 1.6 first, and the | floorplan check in |
