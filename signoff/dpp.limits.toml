@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells; this ceiling is twice that
+# Estimated at about 32,000 cells, 52,400 after trial synthesis; this
+# ceiling is twice the estimate
 cells = 64000
 
 [limits]
@@ -93,6 +94,13 @@ max    = 0
 figure = "spectrum_interval_excess"
 value  = "bench_spectrum_cycles - bench_fft_points"
 max    = 0
+
+# Outline at 52% starting utilization of the synthesized cells, scan flops
+# included, and the eight macros: core 2,177.28 x 1,360.80 um on the site
+# grid, die 2,237.76 x 1,398.60 um at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 3130000
 
 # Every other port, both modes
 [[timing.port]]
