@@ -75,3 +75,55 @@ define scan_sim_command
 		|| { tail -20 sim.log; exit 1; }
 	@grep "^scan: chain" $(SCAN_SIM_DIR)/sim.log
 endef
+
+# ---------------------------------------------------------------------------
+# Four-state simulation after reset
+# ---------------------------------------------------------------------------
+
+XPROP_BENCH = tests/xprop/dpp_xprop_tb.sv
+
+# Runs the bench in folder $(1) on the design files $(2) and keeps the log
+# and the exit code. Registers and memory words start unknown, and the cell
+# models run without their specify blocks, as in the scan shift run.
+define xprop_sim
+	@rm -rf $(1) && mkdir -p $(1)
+	@cd $(1) && { $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top dpp_xprop_tb \
+		$(SIM_MODELS) $(abspath $(2) $(XPROP_BENCH)) > sim.log 2>&1; echo $$? > exit_code; }
+endef
+
+# Run $(3) passes on exit code 0 with the bench's PASS line
+define xprop_command
+	@echo "xprop: $(3)"
+	$(call xprop_sim,$(1),$(2))
+	@grep -E "^xprop: ([0-9]* records|unknown cycles)" $(1)/sim.log || true
+	@if [ "$$(cat $(1)/exit_code)" = 0 ] && grep -q "^xprop: PASS" $(1)/sim.log; then \
+		echo "xprop $(3): PASS"; else tail -20 $(1)/sim.log; echo "xprop $(3): FAIL"; exit 1; fi
+endef
+
+# A design with a fault passes only if the bench fails on the unknown
+# res_valid
+define xprop_fault_command
+	@echo "xprop: fault $(3)"
+	$(call xprop_sim,$(1),$(2))
+	@grep -m 4 "xprop: .*unknown" $(1)/sim.log || true
+	@if [ "$$(cat $(1)/exit_code)" != 0 ] && grep -q "^xprop: FAIL" $(1)/sim.log \
+		&& grep -q "xprop: .*res_valid unknown after reset" $(1)/sim.log; then \
+		echo "xprop fault $(3): detected, PASS"; else tail -20 $(1)/sim.log; echo "xprop fault $(3): missed, FAIL"; exit 1; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Size of each unit synthesized alone
+# ---------------------------------------------------------------------------
+
+SIZE_UNITS := dpp_frame_control dpp_window dpp_fft dpp_bitrev dpp_power dpp_accum \
+              dpp_normalize dpp_classify dpp_windfit dpp_fabric
+
+.PHONY: unit-sizes
+unit-sizes:
+	@mkdir -p $(BUILD)/unit_sizes
+	@for unit in $(SIZE_UNITS); do \
+		UNIT=$$unit RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+			$(SYNTH) tools/unit_synth.tcl > $(BUILD)/unit_sizes/$$unit.log 2>&1 \
+			|| { tail -5 $(BUILD)/unit_sizes/$$unit.log; exit 1; }; \
+		printf "%-20s %s\n" $$unit "$$(grep -o 'FLOW-040\] [0-9]* cells' $(BUILD)/unit_sizes/$$unit.log | cut -d' ' -f2)"; \
+	done
