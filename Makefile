@@ -56,6 +56,7 @@ include flow/flow.mk
 # its checks, equivalence of the placed netlist and the early sign-off.
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) xprop
 	$(MAKE) place check placed-checks
 	$(MAKE) equiv
 	$(MAKE) early

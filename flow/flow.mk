@@ -27,6 +27,7 @@ export FLOW_DIR := flow
 
 .PHONY: synth floorplan macros pins pdn scan place spares cts route final gds views check placed-checks early equiv
 .PHONY: image image-final scan-sim clock-check gds-check final-check own-checks signoff FORCE
+.PHONY: xprop xprop-netlist xprop-fault
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(LAYOUT)/1_floorplan.odb
@@ -307,9 +308,34 @@ SCAN_LENGTHS  = $(shell sed -n 's/^stitch: chain \([0-9]*\) on [a-z_]*, \([0-9]*
 scan-sim: $(FINAL)/$(TOP).def
 	$(scan_sim_command)
 
+# ---------------------------------------------------------------------------
+# Four-state simulation after reset
+# ---------------------------------------------------------------------------
+
+XPROP_DIR         := $(FLOW_BUILD)/xprop
+XPROP_NETLIST_DIR := $(FLOW_BUILD)/xprop_netlist
+XPROP_FAULT_DIR   := $(FLOW_BUILD)/xprop_fault
+
+xprop:
+	$(call xprop_command,$(XPROP_DIR),$(RTL_FILES),rtl)
+
+xprop-netlist: $(FINAL)/$(TOP).def
+	$(call xprop_command,$(XPROP_NETLIST_DIR),$(FINAL)/$(TOP).v,netlist)
+
+# A copy of the RTL whose res_valid register has lost its reset
+xprop-fault:
+	@rm -rf $(XPROP_FAULT_DIR) && mkdir -p $(XPROP_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(XPROP_FAULT_DIR)/rtl/
+	@sed -i '/always_ff @(posedge clk_fabric or negedge rst_fabric_n)/,/end else if (load) begin/{s/ or negedge rst_fabric_n//;/if (!rst_fabric_n)/d;/res_valid <= 1.b0;/d;s/end else if (load)/if (load)/}' \
+		$(XPROP_FAULT_DIR)/rtl/dpp_result_fifo.sv
+	@diff -u rtl/dpp_result_fifo.sv $(XPROP_FAULT_DIR)/rtl/dpp_result_fifo.sv > $(XPROP_FAULT_DIR)/fault.diff; \
+		grep -q "^+  always_ff @(posedge clk_fabric) begin" $(XPROP_FAULT_DIR)/fault.diff \
+		|| { echo "xprop fault: the reset of res_valid was not found"; exit 1; }
+	$(call xprop_fault_command,$(XPROP_FAULT_DIR)/sim,$(addprefix $(XPROP_FAULT_DIR)/,$(RTL_FILES)),res_valid)
+
 own-checks:
 	@status=0; \
-	for target in final-check clock-check gds-check scan-sim; do \
+	for target in final-check clock-check gds-check scan-sim xprop xprop-netlist; do \
 		$(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; status=1; }; \
 	done; exit $$status
 

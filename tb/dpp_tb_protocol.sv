@@ -84,6 +84,8 @@ module dpp_tb_protocol (
       end
 
       // known control outputs
+      // The unknown-value checks act only in a four-state simulator and the
+      // sign-off bench runs in two states, so the four-state run is tests/xprop.
       if ($isunknown({ahb_hreadyout, ahb_hresp, res_valid, irq})) report("control output unknown after reset");
       if (res_valid === 1'b1 && $isunknown(res_data)) report("res_data unknown while res_valid");
 
