@@ -22,7 +22,7 @@ export SCAN_SWAP SCAN_CELLS SCAN_CHAIN_PLAN SCAN_BAND SCAN_ASYNC_PORTS SCAN_GATE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_ARGS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN PORT_BUFFER
 export SPARE_PLAN SPARE_FLOP SPARE_GATES SPARE_TIE SPARE_PITCH CLASSIFY_WINDOW CLASSIFY_MAX_DENSITY
 export CTS_LEAF_FANOUT CTS_MAX_SKEW HOLD_MARGIN
-export GRT_LAYER_ADJUST GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION DRT_TIME_LIMIT FILL_CELLS
+export GRT_LAYER_ADJUST GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION DRT_TIME_LIMIT FILL_CELLS RCX_RULES
 export FLOW_DIR := flow
 
 .PHONY: synth floorplan macros pins pdn scan place spares cts route final gds views check placed-checks early equiv
@@ -55,11 +55,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs one layout stage and keeps its log
+# Runs one layout stage and keeps its log. Layout stages time the shift
+# paths too, checks read the functional constraints alone.
+STAGE_SDC = $(LAYOUT_SDC)
+
 define stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "layout: $(1)"
-	@IN_DB=$(2) OUT=$(LAYOUT)/$(1) STAGE=$(1) $(PNR) $(FLOW_DIR)/$(3) > $(LOGS)/$(1).log 2>&1 \
+	@IN_DB=$(2) OUT=$(LAYOUT)/$(1) STAGE=$(1) SDC=$(STAGE_SDC) $(PNR) $(FLOW_DIR)/$(3) > $(LOGS)/$(1).log 2>&1 \
 		|| { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
@@ -74,7 +77,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	$(synth_command)
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC) flow/floorplan.py flow/floorplan.tcl flow/read.tcl,\
+	$(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC) $(LAYOUT_SDC) flow/floorplan.py flow/floorplan.tcl flow/read.tcl,\
 		$(CORE_UTILIZATION) $(DIE_RATIO) $(MARGIN_STEPS) $(SITE_SIZE) $(SCAN_SWAP) \
 		$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
 
@@ -130,7 +133,7 @@ $(LAYOUT)/5_scan.odb: $(STAMPS)/scan
 	$(call stage,5_scan,$(LAYOUT)/4_pdn.odb,scan.tcl)
 
 $(STAMPS)/global_place: $(LAYOUT)/5_scan.odb FORCE
-	$(call stamp,global_place,$(LAYOUT)/5_scan.def $(SDC) flow/global_place.tcl flow/report.tcl flow/read.tcl,\
+	$(call stamp,global_place,$(LAYOUT)/5_scan.def $(SDC) $(LAYOUT_SDC) flow/global_place.tcl flow/report.tcl flow/read.tcl,\
 		$(PLACE_DENSITY) $(GPL_ARGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(LAYOUT)/6_1_global.odb: $(STAMPS)/global_place
@@ -144,7 +147,7 @@ $(LAYOUT)/6_2_stitch.odb: $(STAMPS)/stitch
 	$(call stage,6_2_stitch,$(LAYOUT)/6_1_global.odb,stitch.tcl)
 
 $(STAMPS)/detail_place: $(LAYOUT)/6_2_stitch.odb FORCE
-	$(call stamp,detail_place,$(LAYOUT)/6_2_stitch.def $(SDC) flow/detail_place.tcl flow/report.tcl flow/read.tcl,\
+	$(call stamp,detail_place,$(LAYOUT)/6_2_stitch.def $(SDC) $(LAYOUT_SDC) flow/detail_place.tcl flow/report.tcl flow/read.tcl,\
 		$(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(PORT_BUFFER))
 
 $(PLACED).odb: $(STAMPS)/detail_place
@@ -155,7 +158,7 @@ $(PLACED).odb: $(STAMPS)/detail_place
 # ---------------------------------------------------------------------------
 
 $(STAMPS)/spares: $(PLACED).odb FORCE
-	$(call stamp,spares,$(PLACED).def $(SDC) flow/spares.tcl flow/report.tcl flow/read.tcl,\
+	$(call stamp,spares,$(PLACED).def $(SDC) $(LAYOUT_SDC) flow/spares.tcl flow/report.tcl flow/read.tcl,\
 		$(SPARE_PLAN) $(SPARE_FLOP) $(SPARE_GATES) $(SPARE_TIE) $(SPARE_PITCH) \
 		$(CLASSIFY_WINDOW) $(CLASSIFY_MAX_DENSITY) $(PLACE_DENSITY) $(GPL_ARGS))
 
@@ -163,7 +166,7 @@ $(LAYOUT)/7_spares.odb: $(STAMPS)/spares
 	$(call stage,7_spares,$(PLACED).odb,spares.tcl)
 
 $(STAMPS)/cts: $(LAYOUT)/7_spares.odb FORCE
-	$(call stamp,cts,$(LAYOUT)/7_spares.def $(SDC) flow/cts.tcl flow/report.tcl flow/read.tcl,\
+	$(call stamp,cts,$(LAYOUT)/7_spares.def $(SDC) $(LAYOUT_SDC) flow/cts.tcl flow/report.tcl flow/read.tcl,\
 		$(CTS_LEAF_FANOUT) $(CTS_MAX_SKEW) $(SPARE_FLOP) $(SLEW_MARGIN) $(CAP_MARGIN) \
 		$(SETUP_MARGIN) $(HOLD_MARGIN))
 
@@ -175,7 +178,7 @@ $(LAYOUT)/8_cts.odb: $(STAMPS)/cts
 # ---------------------------------------------------------------------------
 
 $(STAMPS)/global_route: $(LAYOUT)/8_cts.odb FORCE
-	$(call stamp,global_route,$(LAYOUT)/8_cts.def $(SDC) flow/global_route.tcl flow/report.tcl flow/read.tcl,\
+	$(call stamp,global_route,$(LAYOUT)/8_cts.def $(SDC) $(LAYOUT_SDC) flow/global_route.tcl flow/report.tcl flow/read.tcl,\
 		$(GRT_LAYER_ADJUST) $(GRT_SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(HOLD_MARGIN) \
 		$(ANTENNA_CELL) $(ANTENNA_MARGIN))
 
@@ -184,7 +187,8 @@ $(LAYOUT)/9_1_global_route.odb: $(STAMPS)/global_route
 
 $(STAMPS)/detail_route: $(LAYOUT)/9_1_global_route.odb FORCE
 	$(call stamp,detail_route,$(LAYOUT)/9_1_global_route.def $(LAYOUT)/9_1_global_route.guide \
-		flow/detail_route.tcl flow/read.tcl,$(DRT_END_ITERATION) $(DRT_TIME_LIMIT))
+		$(SDC) $(LAYOUT_SDC) flow/detail_route.tcl flow/read.tcl,\
+		$(DRT_END_ITERATION) $(DRT_TIME_LIMIT) $(HOLD_MARGIN) $(RCX_RULES))
 
 $(LAYOUT)/9_2_route.odb: $(STAMPS)/detail_route
 	$(call stage,9_2_route,$(LAYOUT)/9_1_global_route.odb,detail_route.tcl)
@@ -251,6 +255,7 @@ check: $(PLACED).odb
 
 # Unconstrained endpoints, SDC objects that match nothing, illegal macros
 # and unconnected supply pins fail the build.
+placed-checks: STAGE_SDC = $(SDC)
 placed-checks: $(PLACED).odb
 	$(call stage,placed_checks,$(PLACED).odb,placed_checks.tcl)
 	@if grep -HE "Warning: .*(not found|matches no|no objects)" $(LOGS)/*.log; then \

@@ -24,6 +24,7 @@ FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 TOP          := dpp
 SDC          := constraints/dpp_func.sdc
+LAYOUT_SDC   := constraints/dpp_layout.sdc
 PLACE_SITE   := CoreSite
 TIE_CELLS    := sg13g2_tiehi sg13g2_tielo
 
@@ -156,6 +157,9 @@ GRT_SETUP_MARGIN := 0.0
 
 ANTENNA_CELL   := sg13g2_antennanp
 ANTENNA_MARGIN := 10
+
+# Extraction rules of the hold repair after detailed routing
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 DRT_END_ITERATION := 64
 DRT_TIME_LIMIT    := 7200
