@@ -127,3 +127,16 @@ unit-sizes:
 			|| { tail -5 $(BUILD)/unit_sizes/$$unit.log; exit 1; }; \
 		printf "%-20s %s\n" $$unit "$$(grep -o 'FLOW-040\] [0-9]* cells' $(BUILD)/unit_sizes/$$unit.log | cut -d' ' -f2)"; \
 	done
+
+# ---------------------------------------------------------------------------
+# Logic added by the functional change
+# ---------------------------------------------------------------------------
+
+define eco_delta_command
+	@mkdir -p $(ECO_DIR)
+	@echo "synth: eco delta"
+	@DELTA_RTL=eco/dpp_eco_delta.sv DELTA_PERIOD=$(ECO_DELTA_PERIOD) DELTA_NETLIST=$(ECO_DELTA) \
+		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH) tools/eco_delta.tcl > $(ECO_DIR)/delta.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/delta.log; exit 1; }
+	@grep -E "FLOW-040" $(ECO_DIR)/delta.log
+endef
