@@ -119,3 +119,87 @@ and passed on the committed RTL, and one marked planned has not run yet.
 |       | during it, so the wind record has no     |          | share (2.9).                         |                    |
 |       | fixed time.                              |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
+
+2 Functional change
+===================
+
+The hard-target level of Porirua-DPP Specification, section 12, and its RTL
+patch were reviewed before the ECO script was written. Cases were worked at
+the ends of the level's range, at run ends in bins N-2 and N-1, for writes in
+mid-LOS, during a spectrum and during a configuration transfer, and for a
+reset of either domain while the word crosses. A short directed run of the
+changed classifier against the model's accept rule matched in all 15 spectra,
+with levels 0, 0x40 and 255, peaks one byte on either side of the level, and
+a new level on back-to-back final frames. The crossing check already matches
+every bit of the held configuration word to its qualified entry, so the new
+bits need no entry of their own. The faults found are listed in the table
+below, and none of them needs a change of the RTL.
+
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| id    | failing case                             | severity | fix                                  | test or run        |
++=======+==========================================+==========+======================================+====================+
+| F-1   | The patch changes the RTL alone. The ahb | serious  | The patch in eco/ also sets the read | every bench run of |
+|       | run writes 0xFFFF_FFFF to CLASSIFY and   |          | mask of CLASSIFY to 0xFFFF, and make | the eco variant    |
+|       | expects 0x0000_00FF back, where the      |          | writes the cases of the changed      | (planned)          |
+|       | changed revision returns 0x0000_FFFF.    |          | revision with the rule of section    |                    |
+|       | Every case writes CLASSIFY as 0x4003,    |          | 12.1.                                |                    |
+|       | and under the new rule the expected      |          |                                      |                    |
+|       | records of the ahb, classify, stall,     |          |                                      |                    |
+|       | reset_fabric and reset_both cases        |          |                                      |                    |
+|       | change, so these runs fail on the        |          |                                      |                    |
+|       | changed revision.                        |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| F-2   | No case holds a narrow run whose peak    | serious  | Directed cases with narrow peaks in  | hard_target_rule,  |
+|       | byte lies within 9 of the level 0x40,    |          | bytes L-1, L and L+1, levels 0 and   | hard_target_zero,  |
+|       | and the level is never 0 or 255. In the  |          | 255 with saturated peaks, and run    | hard_target_full,  |
+|       | model, <= in place of <, the level plus  |          | ends at bins N-2 and N-1 (12.1).     | mutants of the     |
+|       | or minus 1, or bit 0 of the level stuck  |          |                                      | accept term        |
+|       | at 0 leaves every expected record of the |          |                                      | (planned)          |
+|       | 11 cases unchanged.                      |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| F-3   | A level written in mid-LOS has no        | serious  | The model takes writes at a stream   | hard_target_update |
+|       | expected result. The model refuses every |          | cycle for the registers read at a    | (planned)          |
+|       | register write after the start except    |          | final frame, with either value       |                    |
+|       | CTRL (register 0x01c written after the   |          | allowed until the word has reached   |                    |
+|       | start), and the bench writes the         |          | the shadows (Interface 8.1), and the |                    |
+|       | registers only before the start.         |          | bench makes them at that cycle.      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| F-4   | CLASSIFY is written 300 cycles after the | minor    | Section 12.2 gives the rule at the   | hard_target_update |
+|       | first sample of final frame F, once its  |          | normalizer, as 2.7 and Interface 8.1 | (planned)          |
+|       | last sample has entered. The word        |          | do. A final frame whose first bin    |                    |
+|       | reaches the shadows within 48 cycles,    |          | reaches the accumulator after the    |                    |
+|       | and F's first bin reaches the            |          | word has arrived uses the new level, |                    |
+|       | accumulator 536 cycles after its first   |          | even when its samples entered before |                    |
+|       | sample, so F is judged by the new level. |          | the write.                           |                    |
+|       | Section 12.2 applies the level only from |          |                                      |                    |
+|       | the first final frame that starts after  |          |                                      |                    |
+|       | cfg_pending has cleared.                 |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| F-5   | Section 12.4 ends with "listed below"    | minor    | Section 12.4 lists the provisions as | ECO run record     |
+|       | and lists nothing. The base layout holds |          | built and plans 20 spares and 28 new | with the added     |
+|       | 20 spare flops (12 on clk_sample leaves  |          | flops. A spare that is used gets its | cells, leaf sinks  |
+|       | at the classifier, 8 on clk_fabric       |          | reset pin tied anew, joins a chain   | and chain of each  |
+|       | leaves at the register file), added      |          | of its clock and moves to the leaf   | new flop (planned) |
+|       | after stitching with D, SCD, SCE and     |          | of its stage.                        |                    |
+|       | RESET_B tied low, and 40 spare gates     |          |                                      |                    |
+|       | without a MUX2. The change needs 48      |          |                                      |                    |
+|       | flops and 24 multiplexers. The two       |          |                                      |                    |
+|       | leaves of the CLASSIFY clock gate carry  |          |                                      |                    |
+|       | 4 sinks each, so the 8 new register      |          |                                      |                    |
+|       | flops fill them to the limit of 8.       |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| F-6   | The scan shift simulation reads its      | minor    | The ECO reports its chain lengths in | scan-sim on the    |
+|       | chain lengths from the base stitch log   |          | the form of the stitch log, and the  | ECO netlist        |
+|       | (chain 7 on clk_fabric, 552 flops) and   |          | scan shift simulation of the changed | (planned)          |
+|       | compares at that length. The change adds |          | revision reads them.                 |                    |
+|       | 16 flops to chain 7 and 32 to chains 0   |          |                                      |                    |
+|       | to 6, so the run on the changed netlist  |          |                                      |                    |
+|       | fails.                                   |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| F-7   | Section 6.2 lists HT_LEVEL in the        | minor    | Section 6.2 gives 120 bits in the    | crossing check of  |
+|       | configuration word, but the base word    |          | base revision and 128 after the      | the eco variant,   |
+|       | has 120 bits and no HT_LEVEL field. The  |          | change, with HT_LEVEL in bits        | 128 hold bits      |
+|       | changed revision adds bits 127:120 of    |          | 127:120.                             | under the          |
+|       | hold and cfg_word_out.                   |          |                                      | qualified entry    |
+|       |                                          |          |                                      | (planned)          |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+

@@ -21,48 +21,49 @@ and a 32-bit AHB-Lite slave holds the controls, status, event counters and two
 tables. Both ports run on ``clk_fabric``.
 
 The block is one level, ``dpp``, implemented flat in IHP SG13G2 with eight
-SRAM macros and about 32,000 standard cells. In this document N stands for
+SRAM macros and about 52,400 standard cells. In this document N stands for
 ``FFT_POINTS``, which is 256. A value of 128 is allowed after trial synthesis,
 every rule below holds for both, and the bin width follows from N.
 
 1.1 Units
 ---------
 
-The units below are listed in data-flow order. The cell counts are planning
-estimates at N = 256.
+The units below are listed in data-flow order. The first estimate of each
+unit's size is given beside its planned size at N = 256, which is the count
+of a synthesis of that unit alone with the flow's settings (section 1.3).
 
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| unit        | clock      | memories                    | function                                 | cells   |
-+=============+============+=============================+==========================================+=========+
-| window      | sample     | ``u_win_ram``               | frame control, sample times coefficient  | 1,800   |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| fft         | sample     | ``u_fft_d128``,             | radix-2^2 single-path delay feedback, 8  | 16,000  |
-|             |            | ``u_fft_d64``,              | stages, 3 twiddle multipliers            |         |
-|             |            | ``u_fft_d32``               |                                          |         |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| bitrev      | sample     | ``u_brev_ram``              | in-place reorder to frequency order, bin | 300     |
-|             |            |                             | -N/2 first                               |         |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| power       | sample     | none                        | re^2 + im^2                              | 1,500   |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| accum       | sample     | ``u_acc_lo``, ``u_acc_hi``  | 48-bit sum per bin over a LOS            | 900     |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| normalize   | sample     | ``u_bg_ram``                | sum times background reciprocal,         | 3,000   |
-|             |            |                             | background refresh                       |         |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| classify    | sample     | none                        | runs, hard-target and cloud rejection,   | 2,500   |
-|             |            |                             | strongest run                            |         |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| windfit     | sample     | none                        | centroid, velocity, wind sums, solve     | 4,000   |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| result FIFO | sample,    | none                        | 16 records of 64 bits in flops           | 1,400   |
-|             | fabric     |                             |                                          |         |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| ahb         | fabric     | none                        | AHB-Lite slave, registers, table access, | 1,200   |
-|             |            |                             | interrupt                                |         |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
-| total       |            |                             |                                          | 32,600  |
-+-------------+------------+-----------------------------+------------------------------------------+---------+
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| unit        | clock      | memories                    | function                                 | estimate | planned |
++=============+============+=============================+==========================================+==========+=========+
+| window      | sample     | ``u_win_ram``               | frame control, sample times coefficient  | 1,800    | 3,350   |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| fft         | sample     | ``u_fft_d128``,             | radix-2^2 single-path delay feedback, 8  | 16,000   | 20,670  |
+|             |            | ``u_fft_d64``,              | stages, 3 twiddle multipliers            |          |         |
+|             |            | ``u_fft_d32``               |                                          |          |         |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| bitrev      | sample     | ``u_brev_ram``              | in-place reorder to frequency order, bin | 300      | 160     |
+|             |            |                             | -N/2 first                               |          |         |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| power       | sample     | none                        | re^2 + im^2                              | 1,500    | 1,690   |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| accum       | sample     | ``u_acc_lo``, ``u_acc_hi``  | 48-bit sum per bin over a LOS            | 900      | 890     |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| normalize   | sample     | ``u_bg_ram``                | sum times background reciprocal,         | 3,000    | 7,200   |
+|             |            |                             | background refresh                       |          |         |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| classify    | sample     | none                        | runs, hard-target and cloud rejection,   | 2,500    | 2,550   |
+|             |            |                             | strongest run                            |          |         |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| windfit     | sample     | none                        | centroid, velocity, wind sums, solve     | 4,000    | 10,680  |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| result FIFO | sample,    | none                        | 16 records of 64 bits in flops           | 1,400    | 4,200   |
+| and ahb     | fabric     |                             | AHB-Lite slave, registers, table access, | 1,200    |         |
+|             |            |                             | interrupt, crossings                     |          |         |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| top level   |            |                             | flattening and the units' joins          |          | 1,010   |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
+| total       |            |                             |                                          | 32,600   | 52,400  |
++-------------+------------+-----------------------------+------------------------------------------+----------+---------+
 
 Every multiplier is pipelined in two stages, a reduction followed by a
 carry-propagate add. Every SRAM output goes straight into a capture register.
@@ -74,6 +75,22 @@ While running, the block takes one sample pair in every cycle, delivers one
 spectrum to the accumulator every N cycles and loses no frame when the LOS
 changes. The FFT and bitrev together take about two frames, so the first bin
 of a frame reaches the accumulator about 2N cycles after its first sample.
+
+1.3 Size
+--------
+
+The first estimate of the block was about 32,000 standard cells. Trial
+synthesis of the whole block (run R1) gave 51,340 cells at N = 256 and 49,450
+at N = 128. The shorter FFT saves only 3.7%, because the size is set by the
+multipliers and not by the FFT length. The twelve 16 x 16 multipliers of the
+three twiddle rotations take about 14,100 cells, and the normalizer's
+48 x 16 product and the wind fit's two multipliers and two dividers are the
+same at either length. N = 128 would also leave ``u_fft_d128`` empty. N
+therefore stays at 256, and the planned size is about 52,400 cells, made up
+by unit as given in section 1.1. The unit figures come from a synthesis of
+each unit alone with the flow's libraries and settings (``make unit-sizes``),
+and the top-level row is the rest of the flat count. The flat synthesis of the flow gives 52,412
+cells (run R6), within the ceiling of 64,000.
 
 2 Data path
 ===========
@@ -313,9 +330,10 @@ R(n) in bits 15:0. The normalized bin is::
 
     z(n) = usat16((S(n) * R(n)) >> NORM_SHIFT)
 
-with a 64-bit product. ``THRESHOLD``, ``CLOUD_LEVEL``, ``MIN_WIDTH``,
-``HT_LEVEL`` and ``NORM_SHIFT`` are taken from the configuration shadows at
-the first bin of each final frame and held for that spectrum. The normalizer
+with a 64-bit product. ``THRESHOLD``, ``CLOUD_LEVEL``, ``MIN_WIDTH`` and
+``NORM_SHIFT``, and ``HT_LEVEL`` in the changed revision (section 12), are
+taken from the configuration shadows at the first bin of each final frame and
+held for that spectrum. The normalizer
 also sequences the background refresh (section 2.10), because it owns
 ``u_bg_ram``.
 
@@ -691,9 +709,10 @@ Every signal between the domains uses one of the structures below.
 +----------------------------+------------------------------------------------------------+
 
 The configuration word holds ``run``, ``bg_mode``, ``THRESHOLD``,
-``CLOUD_LEVEL``, ``MIN_WIDTH``, ``HT_LEVEL``, ``NORM_SHIFT``, ``VEL_SCALE``,
-``GAIN_H``, ``GAIN_V``, ``BG_SHIFT``, ``BG_ALPHA`` and ``LOS_MAX_FRAMES``. It
-is sent whenever a configuration register has been written, and once after
+``CLOUD_LEVEL``, ``MIN_WIDTH``, ``NORM_SHIFT``, ``VEL_SCALE``, ``GAIN_H``,
+``GAIN_V``, ``BG_SHIFT``, ``BG_ALPHA`` and ``LOS_MAX_FRAMES``, 120 bits in the
+base revision. The changed revision adds ``HT_LEVEL`` as bits 127:120. It is
+sent whenever a configuration register has been written, and once after
 every reset or link-reset release. The sample side performs a table access
 only while stopped.
 
@@ -1099,36 +1118,152 @@ before routing starts. The critical paths are expected in this order:
 12 Functional change
 ====================
 
-The functional change touches only the accept term (section 2.8). It is made
-as an ECO on the routed base database, with at most 300 standard cells added
-or moved, and with the SRAM placement, the grid and the clock tree frozen.
-The base design provides for it in the ways listed below.
+The block ships in two revisions. The base revision rejects every run
+narrower than ``MIN_WIDTH`` as a hard target. The changed revision rejects a
+narrow run only when its peak also reaches the hard-target level
+``HT_LEVEL``, so weak narrow returns in calm air are kept. Clouds and the
+choice of the strongest run are the same in both. The change is made as an
+ECO on the routed base database (section 12.4).
+
+12.1 Rule
+---------
+
+The changed revision forms the accept term of section 2.8 as::
+
+    accept = ((width >= MIN_WIDTH) || (peak[15:8] < HT_LEVEL))
+             && (peak <= CLOUD_LEVEL) && (sum > best_sum)
+
+``HT_LEVEL`` is compared with the upper byte of the run's 16-bit peak of
+z(n), so one step of the level is 256 counts of z. A narrow run whose peak
+byte is equal to the level is rejected, and one whose peak byte is one below
+it is kept. The table below gives the behaviour at the ends of the range.
+
++-------------------+-------------------------------------------------------------+
+| ``HT_LEVEL``      | narrow runs                                                 |
++===================+=============================================================+
+| 0 (reset value)   | all rejected, as in the base revision                       |
++-------------------+-------------------------------------------------------------+
+| 1 to 254          | rejected when peak >= 256 x ``HT_LEVEL``                    |
++-------------------+-------------------------------------------------------------+
+| 255               | rejected only when peak >= 0xFF00                           |
++-------------------+-------------------------------------------------------------+
+
+The reset value of 0 gives the base rule, so software that never writes the
+field sees the base behaviour in either revision.
+
+12.2 Register field
+-------------------
+
+``HT_LEVEL`` is bits 15:8 of ``CLASSIFY``. In the changed revision the field
+is read-write with a reset value of 0 and reads back the value written. In the
+base revision it reads 0 and ignores writes. The ``ID`` value is the same in
+both revisions, so software tells them apart by writing a nonzero level while
+the block is stopped and reading it back.
+
+``HT_LEVEL`` is a configuration setting like ``MIN_WIDTH`` and takes effect in
+the same way. A write is carried to the sample domain with the whole
+configuration word (section 6.2), taken from the shadows at the first bin of
+each final frame and held for that spectrum (section 2.7). A level written in
+mid-LOS therefore applies from the first final frame whose first bin reaches
+the normalizer after ``STATUS.cfg_pending`` has cleared, and never to part of
+a spectrum. Because a bin reaches the normalizer about L_ACC cycles after its
+sample enters, a write made early in a final frame can still apply to that
+frame.
+
+12.3 Logic added
+----------------
+
+The field travels the path of ``MIN_WIDTH`` register by register, so every
+stage is loaded by the same enable as its ``MIN_WIDTH`` neighbour. The table
+below lists what the changed revision adds to the base.
+
++-----------------------------------------+---------+--------+------------------------------+
+| item                                    | clock   | flops  | load, reset                  |
++=========================================+=========+========+==============================+
+| ``u_registers.ht_level``                | fabric  | 8      | ``CLASSIFY`` write,          |
+|                                         |         |        | ``rst_fabric_n``             |
++-----------------------------------------+---------+--------+------------------------------+
+| ``u_config_transfer.hold[127:120]``     | fabric  | 8      | configuration send, none     |
++-----------------------------------------+---------+--------+------------------------------+
+| ``u_config_transfer.cfg_word_out``      | sample  | 8      | configuration load, sample   |
+| bits 127:120                            |         |        | link reset                   |
++-----------------------------------------+---------+--------+------------------------------+
+| ``u_normalize.pending_ht_level``        | sample  | 8      | first bin of a final frame,  |
+|                                         |         |        | none                         |
++-----------------------------------------+---------+--------+------------------------------+
+| ``u_normalize.norm_ht_level``           | sample  | 8      | first normalized bin, none   |
++-----------------------------------------+---------+--------+------------------------------+
+| ``u_classify.ht_level``                 | sample  | 8      | first bin in the classifier, |
+|                                         |         |        | none                         |
++-----------------------------------------+---------+--------+------------------------------+
+
+The field takes the top byte of the configuration word, so that no base bit
+of the hold and shadow registers changes its index. Beside the 48 flops the
+change needs an 8-bit compare of the peak byte with the level, one OR in the
+accept term (``dpp_classify_accept``) and the read path of ``CLASSIFY``
+bits 15:8, about 40 gates. The first three stages sit behind the clock gates
+of their ``MIN_WIDTH`` neighbours and join those gates' leaves. The last three
+are loaded by an enable, and each of their bits takes a multiplexer.
+
+12.4 ECO on the base layout
+---------------------------
+
+The change is a patch applied by the build to a copy of the base RTL, with
+its own sign-off variant ``eco``. The ECO starts from the routed base
+database and is limited as follows.
+
+* At most 300 standard cells added, moved or resized, repair included.
+* SRAM placement, power grid, clock tree, pins and outline unchanged.
+* New flops only on existing clock leaves, with at most 8 sinks on each leaf
+  afterwards, and stitched into an existing scan chain of their own clock.
+* Spare cells are used where they lie near the logic they serve.
+
+The base layout provides for it in the ways listed below.
 
 +--------------------------------+----------------------------------------------------------+
-| provision                      | base design                                              |
+| provision                      | base layout                                              |
 +================================+==========================================================+
-| register field                 | ``CLASSIFY.HT_LEVEL`` (bits 15:8) is reserved, reads 0   |
-|                                | and ignores writes                                       |
+| register field                 | ``CLASSIFY`` bits 15:8 reserved, reading 0               |
 +--------------------------------+----------------------------------------------------------+
-| configuration word             | carries ``HT_LEVEL``, tied to zero in the base           |
+| spare flops                    | 12 scan flops with reset near the classifier on          |
+|                                | ``clk_sample`` leaves and 8 near the register file on    |
+|                                | ``clk_fabric`` leaves, all inputs tied low, on no chain  |
 +--------------------------------+----------------------------------------------------------+
-| spare cells                    | two groups, near the classifier and near the register    |
-|                                | file, each of 20 scan flops with reset and 40 gates      |
-|                                | (NAND2, NOR2, INV, XOR2, MUX2, A21OI), inputs tied       |
+| spare gates                    | 24 near the classifier and 16 near the register file     |
+|                                | (NAND2, NOR2, INV, AND2, OR2, XNOR2, A21OI, O21AI)       |
 +--------------------------------+----------------------------------------------------------+
-| placement density              | at most 30% over the classifier and register file,       |
-|                                | against about 35% on average                             |
+| placement density              | the classifier's square of 240 um thinned below the      |
+|                                | core's average                                           |
 +--------------------------------+----------------------------------------------------------+
-| clock leaves                   | at most six sinks, so new flops join existing leaves     |
+| clock leaves                   | at most six sinks on every leaf of the tree builder      |
 +--------------------------------+----------------------------------------------------------+
-| scan                           | new flops join existing chains of their domain           |
+| scan                           | 7 chains on ``clk_sample`` and 1 on ``clk_fabric``       |
 +--------------------------------+----------------------------------------------------------+
 
-The change needs 16 flops in each group (the register, the held
-configuration word, the shadow and the per-spectrum copy, 8 bits each) and an
-8-bit compare with one OR, about 20 gates. The change is a patch applied by
-the build to a copy of the base RTL, with its own sign-off variant ``eco``
-and a frozen table.
+The build plans the change on the routed base from the netlist and places,
+and the plan of run R6 is summarized below. The eight classifier copies take
+the spare flops nearest the classifier, which sit on ungated leaves and take
+an enable multiplexer. The other 40 flops are new. The register, hold and
+shadow bits join the leaves of their stage's clock gate, with 4 + 4 sinks on
+the two ``CLASSIFY`` gate leaves and at most 6 + 3 on the others, and the
+normalizer copies join the nearest ``clk_sample`` leaves with room. Each new
+flop enters the chain of its clock ahead of the nearest scan flop: 16 flops
+join chain 7 on ``clk_fabric``, and 32 join chains 1 and 2 on
+``clk_sample``. The added logic is synthesized on its own for a short delay
+and placed beside what it connects, taking a spare gate of the same kind
+where one lies within 60 um.
+
++--------------------------------+---------------------------------------------+
+| item                           | plan on the base of run R6                  |
++================================+=============================================+
+| flops                          | 40 new, 8 spare                             |
++--------------------------------+---------------------------------------------+
+| gates of the added logic       | 114 new, 1 spare                            |
++--------------------------------+---------------------------------------------+
+| clock leaves that take flops   | 19, none above 8 sinks afterwards           |
++--------------------------------+---------------------------------------------+
+| chain lengths afterwards       | chains 1 and 2: 997 and 1,013, chain 7: 568 |
++--------------------------------+---------------------------------------------+
 
 13 Verification figures
 =======================
