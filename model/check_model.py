@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
 # check_model.py  Self-checks of the reference model
 # ---------------------------------------------------------------------------
-"""Usage: python3 model/check_model.py [CASES_DIR]. Exits 1 when a check
-fails. With CASES_DIR, the written cases are also read back and replayed.
+"""Usage: python3 model/check_model.py [--eco] [CASES_DIR]. Exits 1 when a
+check fails. With CASES_DIR, the written cases are also read back and
+replayed, under the rule of the changed revision with --eco.
 """
 
 import math
@@ -189,6 +190,61 @@ def check_classifier():
            f"base keeps {base.best.start}, eco keeps {eco.best.start}")
 
 
+def check_level_edges():
+    # (level, peak of a one-bin run, kept by the changed rule)
+    edges = [(0x40, 0x3FFF, True), (0x40, 0x4000, False), (0x40, 0x40FF, False), (0x40, 0x4100, False),
+             (0, 0x0040, False), (0, 0x00FF, False), (1, 0x00FF, True), (1, 0x0100, False),
+             (255, 0xFEFF, True), (255, 0xFF00, False), (255, 0xFFFF, False)]
+    wrong = []
+    for level, peak, kept in edges:
+        z = [0] * 256
+        z[50] = peak
+        eco = model.classify_spectrum(z, 0x40, 65535, 3, ht_level=level, eco=True)
+        base = model.classify_spectrum(z, 0x40, 65535, 3, ht_level=level, eco=False)
+        if eco.found != kept or base.found:
+            wrong.append(f"level {level:02x} peak {peak:04x}")
+
+    # Runs of MIN_WIDTH and more are kept whatever their peak
+    z = [0] * 256
+    z[100:103] = [0x9000, 0xFFFF, 0x9000]
+    wide = model.classify_spectrum(z, 0x40, 65535, 3, ht_level=1, eco=True)
+    if not wide.found:
+        wrong.append("wide run above the level")
+    report("classify level edges", not wrong, f"{len(edges) + 1} cases, wrong: {', '.join(wrong) or 'none'}")
+
+
+# ---------------------------------------------------------------------------
+# Configuration: read-back and writes while running
+# ---------------------------------------------------------------------------
+
+def check_config():
+    wrong = []
+    for eco, expected in ((False, 0x0003), (True, 0xA503)):
+        config = model.Config(eco=eco)
+        config.write(model.REG_CLASSIFY, 0xFFFF_A503)
+        if config.read(model.REG_CLASSIFY) != expected:
+            wrong.append(f"CLASSIFY reads {config.read(model.REG_CLASSIFY):04x} with eco {eco}")
+
+    # A write started at stream cycle 1000 reaches the first bins from 1048
+    config = model.Config(eco=True)
+    config.timed = [(1000, model.REG_CLASSIFY, 0x2003)]
+    for take, level in ((983, 0), (1048, 0x20)):
+        if config.final_frame_settings(take).ht_level != level:
+            wrong.append(f"take at {take} does not see level {level:02x}")
+    for take in (984, 1047):
+        try:
+            config.final_frame_settings(take)
+            wrong.append(f"take at {take} decided")
+        except model.ModelError:
+            pass
+    try:
+        model.Config.from_writes([(model.REG_CTRL, 1)], timed=[(10, model.REG_VEL_SCALE, 1)])
+        wrong.append("timed VEL_SCALE write accepted")
+    except model.ModelError:
+        pass
+    report("configuration", not wrong, f"read-back and timed writes, wrong: {', '.join(wrong) or 'none'}")
+
+
 # ---------------------------------------------------------------------------
 # Cases: wind recovery and replay of the files
 # ---------------------------------------------------------------------------
@@ -216,10 +272,23 @@ def read_hex(path):
     return words[1:]
 
 
-def check_files(directory):
+def read_timed(path):
+    if not path.exists():
+        return []
+    timed = []
+    for word in read_hex(path):
+        cycle = word >> 76
+        if (word >> 44) & 0xFFFFFFFF != cycle + model.CONFIG_DELAY_MAX:
+            raise ValueError(f"{path}: deadline of the write at {cycle} is not {model.CONFIG_DELAY_MAX} cycles later")
+        timed.append((cycle, (word >> 32) & 0xFFF, word & 0xFFFFFFFF))
+    return timed
+
+
+def check_files(directory, eco):
     for case_dir in sorted(p for p in pathlib.Path(directory).iterdir() if p.is_dir()):
         writes = [(word >> 32, word & 0xFFFFFFFF) for word in read_hex(case_dir / "regs.hex")]
-        result = model.run(model.Config.from_writes(writes), read_hex(case_dir / "stim.hex"))
+        config = model.Config.from_writes(writes, eco=eco, timed=read_timed(case_dir / "timed_writes.hex"))
+        result = model.run(config, read_hex(case_dir / "stim.hex"))
         same = ([r.word for r in result.records] == read_hex(case_dir / "expect.hex")
                 and [r.cycle for r in result.records] == read_hex(case_dir / "expect_cycle.hex"))
         background = case_dir / "expect_bg.hex"
@@ -236,9 +305,13 @@ def main():
     check_cordic()
     check_solve()
     check_classifier()
+    check_level_edges()
+    check_config()
     check_wind_recovery()
-    if len(sys.argv) > 1:
-        check_files(sys.argv[1])
+    eco = "--eco" in sys.argv[1:]
+    paths = [a for a in sys.argv[1:] if not a.startswith("--")]
+    if paths:
+        check_files(paths[0], eco)
     print(f"{len(failures)} failed")
     return 1 if failures else 0
 

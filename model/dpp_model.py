@@ -2,13 +2,15 @@
 # dpp_model.py  Bit-exact reference model of the sample side
 # ---------------------------------------------------------------------------
 """Usage: build a configuration from the bench's register writes with
-Config.from_writes(), then call run(config, stim_words). The result holds
-every record with the stream cycle of its FIFO write, the background table
-after the last refresh and the event counts. The unit functions below
-(window_frame, fft_frame, bitrev_address, classify_spectrum, cordic, solve
-and the rest) can be called on their own.
+Config.from_writes(), then call run(config, stim_words). Writes made at a
+given stream cycle while running are passed to from_writes() as its timed
+list. The result holds every record with the stream cycle of its FIFO
+write, the background table after the last refresh and the event counts.
+The unit functions below (window_frame, fft_frame, bitrev_address,
+classify_spectrum, cordic, solve and the rest) can be called on their own.
 """
 
+import copy
 import math
 from dataclasses import dataclass, field
 from functools import lru_cache
@@ -25,6 +27,13 @@ L_LOS               = 568   # last sample of a final frame at the ports to its L
 L_SOLVE             = 300   # revolution-end LOS record to its wind record
 REFRESH_START_DELAY = 5     # last bin of a background frame at the accumulator to the first refresh read
 REFRESH_BIN_CYCLES  = 24    # refresh cycles per bin
+
+# A write's data phase ends within three clk_fabric cycles of its start, and
+# its word reaches the shadows at most 24 cycles later, 39 sample cycles in
+# all. The normalizer takes a final frame's settings a few cycles after its
+# first bin reaches the accumulator.
+CONFIG_DELAY_MAX    = 48    # stream cycle of a write's start to its word in the shadows, at most
+CONFIG_TAKE_GUARD   = 16    # first bins this close before a write's start are left undecided
 
 LOS_FRAME_LIMIT     = 16384
 REVOLUTION_MAX_LOS  = 4095
@@ -502,6 +511,9 @@ REG_LOS_MAX_FRAMES = 0x030
 WINDOW_BASE        = 0x400
 BACKGROUND_BASE    = 0x800
 
+# Taken by the normalizer at the first bin of each final frame
+FINAL_FRAME_REGISTERS = (REG_THRESHOLD, REG_CLOUD_LEVEL, REG_CLASSIFY, REG_NORM_SHIFT)
+
 
 @dataclass
 class Config:
@@ -523,6 +535,7 @@ class Config:
     window: list = field(default_factory=list)
     background: list = field(default_factory=list)
     bg_mode_changes: list = field(default_factory=list)
+    timed: list = field(default_factory=list)
     held_reciprocal: int = 0
 
     def write(self, address, data):
@@ -561,10 +574,41 @@ class Config:
                 else:
                     self.background[entry] = (data & 0xFFFFFFFF, self.held_reciprocal)
 
+    def read(self, address):
+        """Configuration register as read back over the bus."""
+        values = {
+            REG_CTRL:           (self.bg_mode << 1) | self.run,
+            REG_THRESHOLD:      self.threshold,
+            REG_CLOUD_LEVEL:    self.cloud_level,
+            REG_CLASSIFY:       (self.ht_level << 8) | self.min_width,
+            REG_NORM_SHIFT:     self.norm_shift,
+            REG_VEL_SCALE:      self.vel_scale,
+            REG_GAIN:           (self.gain_v << 16) | self.gain_h,
+            REG_BG_CONFIG:      (self.bg_alpha << 8) | self.bg_shift,
+            REG_LOS_MAX_FRAMES: self.los_max_frames,
+        }
+        if address not in values:
+            raise ModelError(f"register 0x{address:03x} is not a configuration register")
+        return values[address]
+
+    def final_frame_settings(self, take):
+        """Settings of a final frame whose first bin reaches the accumulator
+        at stream cycle take. A timed write applies once its word has surely
+        arrived, and a frame taken inside its window has no single answer."""
+        settings = copy.copy(self)
+        settings.timed = []
+        for cycle, address, data in self.timed:
+            if take >= cycle + CONFIG_DELAY_MAX:
+                settings.write(address, data)
+            elif take >= cycle - CONFIG_TAKE_GUARD:
+                raise ModelError(f"write at stream cycle {cycle} meets the final frame taken at {take}")
+        return settings
+
     @classmethod
-    def from_writes(cls, writes, n_points=FFT_POINTS, eco=False):
+    def from_writes(cls, writes, n_points=FFT_POINTS, eco=False, timed=()):
         """Writes up to the first CTRL write with run set come before the stream.
-        Later CTRL writes take effect inside the first LOS."""
+        Later CTRL writes take effect inside the first LOS. Timed writes are
+        (stream cycle, address, data), started at that cycle of the stream."""
         config = cls(n_points=n_points, eco=eco)
         config.window = [None] * n_points
         config.background = [None] * n_points
@@ -581,6 +625,10 @@ class Config:
             raise ModelError("run is never set")
         if None in config.window or None in config.background:
             raise ModelError("table entries left unwritten")
+        for cycle, address, data in sorted(timed):
+            if address not in FINAL_FRAME_REGISTERS:
+                raise ModelError(f"timed write to register 0x{address:03x}, which is not taken at a final frame")
+            config.timed.append((cycle, address, data))
         return config
 
 
@@ -777,9 +825,10 @@ def run(config, stim_words, timing=None):
             continue
 
         # Classification and LOS velocity
-        z = normalize(sums, table, config.norm_shift)
-        classification = classify_spectrum(z, config.threshold, config.cloud_level, config.min_width,
-                                           config.ht_level, config.eco)
+        settings = config.final_frame_settings(first_bin)
+        z = normalize(sums, table, settings.norm_shift)
+        classification = classify_spectrum(z, settings.threshold, settings.cloud_level, settings.min_width,
+                                           settings.ht_level, settings.eco)
         centroid, velocity = centroid_velocity(classification, config.vel_scale, n_points)
         flags = {
             "revolution_start": descriptor.revolution_start,

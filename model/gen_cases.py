@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 """Usage: python3 model/gen_cases.py [--eco] OUTPUT_DIR. Writes one folder
 of $readmemh files per bench run. With --eco the expected records follow
-the classifier rule of the functional change.
+the classifier rule of the functional change, and the hard-target level
+cases of that revision are added.
 """
 
 import math
@@ -147,6 +148,14 @@ class Stimulus:
         cycle = mark.cycle if mark.cycle is not None else int(self.rng.integers(0, N))
         self.put_mark(final + cycle, mark.azimuth, mark.revolution)
 
+    def save(self):
+        return self.rng.bit_generator.state, self.phase, self.noise_tail, len(self.samples)
+
+    def restore(self, saved):
+        state, self.phase, self.noise_tail, length = saved
+        self.rng.bit_generator.state = state
+        del self.samples[length:]
+
     def put_mark(self, index, azimuth, revolution):
         sample = self.samples[index]
         sample.mark_valid = 1
@@ -170,12 +179,13 @@ def table_writes(window, background):
 
 
 def register_writes(window, background, threshold=THRESHOLD, cloud_level=CLOUD_LEVEL, min_width=MIN_WIDTH,
-                    norm_shift=NORM_SHIFT, los_max_frames=0, bg_shift=0, bg_alpha=0, bg_mode=False):
+                    norm_shift=NORM_SHIFT, los_max_frames=0, bg_shift=0, bg_alpha=0, bg_mode=False,
+                    ht_level=HT_LEVEL):
     writes = table_writes(window, background)
     writes += [
         (model.REG_THRESHOLD, threshold),
         (model.REG_CLOUD_LEVEL, cloud_level),
-        (model.REG_CLASSIFY, (HT_LEVEL << 8) | min_width),
+        (model.REG_CLASSIFY, (ht_level << 8) | min_width),
         (model.REG_NORM_SHIFT, norm_shift),
         (model.REG_VEL_SCALE, VEL_SCALE),
         (model.REG_GAIN, (GAIN_V << 16) | GAIN_H),
@@ -218,6 +228,7 @@ class Case:
     writes: list
     stim: list
     background: bool = False
+    timed: list = field(default_factory=list)
 
 
 def doppler_at(azimuth):
@@ -414,6 +425,170 @@ def short_case(name, seed, frames, revolutions=2):
     return Case(name, register_writes(hann_window(), calibrated_background()), stimulus.words())
 
 
+# ---------------------------------------------------------------------------
+# Hard-target level cases of the changed revision
+# ---------------------------------------------------------------------------
+# Tone setup with a larger shift than the classify case, so that the tones
+# are strong enough for their rounding to move z by far less than one step
+# of the level. A run narrower than MIN_WIDTH is narrow. Targets sit in the
+# middle of their byte, since the rule compares the upper byte of the peak.
+
+HT_THRESHOLD     = 64
+HT_NORM_SHIFT    = 18
+HT_TUNING_PASSES = 12
+
+
+def tone_z(samples, frames):
+    window = [TONE_COEFFICIENT] * N
+    sums = [0] * N
+    for f in range(frames):
+        frame = [(s.adc_valid, s.adc_i, s.adc_q) for s in samples[f * N:(f + 1) * N]]
+        sums = model.accumulate(sums, model.spectrum_power(frame, window), f == 0)
+    return model.normalize(sums, tone_background(), HT_NORM_SHIFT)
+
+
+def tuned_los(stimulus, peaks, azimuth, frames=1):
+    """One marked LOS of tones at the given Doppler bins, each scaled until
+    its z lies in the byte of its target. A target of 0xFFFF asks for a
+    saturated bin."""
+    gain = 16.0 * frames / (1 << (HT_NORM_SHIFT - TONE_NORM_SHIFT))
+    amplitudes = {doppler: math.sqrt(target / gain) * (2.0 if target == 0xFFFF else 1.0) for doppler, target in peaks}
+    for _ in range(HT_TUNING_PASSES):
+        saved = stimulus.save()
+        start = len(stimulus.samples)
+        stimulus.add(frames, Tones(list(amplitudes.items())), Mark(azimuth))
+        z = tone_z(stimulus.samples[start:], frames)
+        misses = [(doppler, target) for doppler, target in peaks
+                  if z[doppler + N // 2] >> 8 != target >> 8 or (target == 0xFFFF and z[doppler + N // 2] != target)]
+        if not misses:
+            return
+        stimulus.restore(saved)
+        for doppler, target in misses:
+            amplitudes[doppler] *= math.sqrt(target / max(1, z[doppler + N // 2]))
+    raise model.ModelError(f"tones {peaks} not tuned in {HT_TUNING_PASSES} passes")
+
+
+def band(first, last, target):
+    return [(doppler, target) for doppler in range(first, last + 1)]
+
+
+def level_writes(ht_level, cloud_level=CLOUD_LEVEL):
+    return register_writes([TONE_COEFFICIENT] * N, tone_background(), threshold=HT_THRESHOLD,
+                           cloud_level=cloud_level, min_width=MIN_WIDTH, norm_shift=HT_NORM_SHIFT,
+                           ht_level=ht_level)
+
+
+def classify_write(ht_level, min_width=MIN_WIDTH):
+    return model.REG_CLASSIFY, (ht_level << 8) | min_width
+
+
+def hard_target_rule_case():
+    stimulus = Stimulus(seed=20, noise_lsb=TONE_NOISE_LSB)
+    last = N // 2 - 1
+    peaks = [
+        # Narrow runs against the level alone
+        [(20, 0x2080)],
+        [(-30, 0x3000), (-29, 0x3480)],
+        [(45, 0x6080)],
+
+        # Peak byte one below, equal to and one above the level
+        [(-70, 0x3F80)],
+        [(70, 0x4080)],
+        [(100, 0x4180)],
+        [(-100, 0x3080), (-99, 0x4080)],
+
+        # Kept narrow runs compete with the others by their sum
+        band(10, 13, 0x0400) + [(60, 0x3080)],
+        [(-50, 0x7080), (80, 0x2080)],
+
+        # Wide runs above the level, one of exactly MIN_WIDTH
+        [(30, 0x2080), (31, 0x8080), (32, 0x6080), (33, 0x2080)],
+        band(-10, -8, 0x5080),
+
+        # First and last bins, and run ends one bin apart
+        [(-60, 0x1080), (last - 1, 0x1080), (last, 0x2080)],
+        [(-N // 2, 0x2080), (last - 2, 0x3080), (last, 0x5080)],
+    ]
+    for index, tones in enumerate(peaks):
+        tuned_los(stimulus, tones, 300 * (index + 1), frames=1 + index % 2)
+    return Case("hard_target_rule", level_writes(HT_LEVEL), stimulus.words())
+
+
+def hard_target_zero_case():
+    stimulus = Stimulus(seed=21, noise_lsb=TONE_NOISE_LSB)
+    peaks = [
+        [(20, 0x2080)],
+        [(-40, 0x0098)],
+        band(-40, -38, 0x00A0),
+        [(5, 0x2080), (6, 0x3080)] + band(-80, -77, 0x0200),
+        [(N // 2 - 1, 0x00A0)],
+    ]
+    for index, tones in enumerate(peaks):
+        tuned_los(stimulus, tones, 500 * (index + 1))
+    return Case("hard_target_zero", level_writes(0), stimulus.words())
+
+
+def hard_target_full_case():
+    stimulus = Stimulus(seed=22, noise_lsb=TONE_NOISE_LSB)
+    peaks = [
+        [(20, 0x2080)],
+        [(-70, 0xFE80)],
+        [(70, 0xFF80)],
+        [(90, 0xFFFF)],
+        [(-20, 0xFE40), (-19, 0xFEC0)],
+        [(30, 0x8080), (31, 0xFFFF), (32, 0xFFFF), (33, 0x8080)],
+        [(-90, 0xFF80), (40, 0x1080)],
+    ]
+    for index, tones in enumerate(peaks):
+        tuned_los(stimulus, tones, 400 * (index + 1))
+    return Case("hard_target_full", level_writes(255, cloud_level=65535), stimulus.words())
+
+
+def take_cycle(frame):
+    """Stream cycle at which a frame's first bin reaches the accumulator."""
+    return frame * N + model.L_ACC
+
+
+def hard_target_update_case():
+    stimulus = Stimulus(seed=23, noise_lsb=TONE_NOISE_LSB)
+    last = N // 2 - 1
+    between_levels = [(-40, 0x3080), (last - 1, 0x4880), (last, 0x5080)]
+
+    # Frame 0 at the old level, then a LOS over frames 1 to 4 whose level
+    # changes while its second frame is accumulated
+    tuned_los(stimulus, [(40, 0x5080)], 100)
+    tuned_los(stimulus, [(40, 0x5080)], 200, frames=4)
+    timed = [(take_cycle(2) + 52, *classify_write(0x60))]
+
+    # Back-to-back final frames 5 and 6, with the level lowered while frame 5
+    # is classified
+    tuned_los(stimulus, between_levels, 300)
+    tuned_los(stimulus, between_levels, 400)
+    timed.append((take_cycle(5) + 20, *classify_write(HT_LEVEL)))
+
+    # MIN_WIDTH follows in the same word, for the LOS of frames 7 and 8
+    tuned_los(stimulus, [(15, 0x3080), (16, 0x6080)], 500, frames=2)
+    timed.append((take_cycle(6) + 20, *classify_write(HT_LEVEL, min_width=2)))
+    return Case("hard_target_update", level_writes(HT_LEVEL), stimulus.words(), timed=timed)
+
+
+def hard_target_reset_case():
+    stimulus = Stimulus(seed=24, noise_lsb=TONE_NOISE_LSB)
+    tuned_los(stimulus, [(25, 0x2080), (60, 0x6080)] + band(-20, -17, 0x0200), 600)
+    tuned_los(stimulus, [(-70, 0x3F80)], 700)
+    return Case("hard_target_reset", level_writes(HT_LEVEL), stimulus.words())
+
+
+def hard_target_cases():
+    return [
+        hard_target_rule_case(),
+        hard_target_zero_case(),
+        hard_target_full_case(),
+        hard_target_update_case(),
+        hard_target_reset_case(),
+    ]
+
+
 def all_cases():
     return [
         workload_case(),
@@ -440,11 +615,15 @@ def write_hex(path, words, digits):
 
 
 def write_case(directory, case, eco):
-    config = model.Config.from_writes(case.writes, eco=eco)
+    config = model.Config.from_writes(case.writes, eco=eco, timed=case.timed)
     result = model.run(config, case.stim)
     folder = directory / case.name
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "regs.hex", [(address << 32) | data for address, data in case.writes], 11)
+    if case.timed:
+        write_hex(folder / "timed_writes.hex",
+                  [(cycle << 76) | ((cycle + model.CONFIG_DELAY_MAX) << 44) | (address << 32) | data
+                   for cycle, address, data in case.timed], 27)
     write_hex(folder / "stim.hex", case.stim, 10)
     write_hex(folder / "expect.hex", [record.word for record in result.records], 16)
     write_hex(folder / "expect_cycle.hex", [record.cycle for record in result.records], 8)
@@ -455,7 +634,7 @@ def write_case(directory, case, eco):
                   12)
     kinds = {kind: sum(1 for r in result.records if r.kind == kind) for kind in ("los", "wind", "no_fit")}
     last = result.records[-1].cycle if result.records else 0
-    print(f"{case.name:13s} {result.frames:3d} frames  {kinds['los']:3d} LOS  {kinds['wind']:2d} wind  "
+    print(f"{case.name:18s} {result.frames:3d} frames  {kinds['los']:3d} LOS  {kinds['wind']:2d} wind  "
           f"{kinds['no_fit']:2d} no fit  last record {last:6d}  mark errors {result.mark_errors}  "
           f"dropped {result.dropped_frames}  refreshes {result.bg_done}")
     return result
@@ -468,7 +647,8 @@ def main(arguments):
         print(__doc__)
         return 2
     directory = pathlib.Path(paths[0])
-    for case in all_cases():
+    cases = all_cases() + (hard_target_cases() if eco else [])
+    for case in cases:
         write_case(directory, case, eco)
     return 0
 
