@@ -26,7 +26,7 @@ export GRT_LAYER_ADJUST GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITE
 export FLOW_DIR := flow
 
 .PHONY: synth floorplan macros pins pdn scan place spares cts route final gds views check placed-checks early equiv
-.PHONY: image image-final scan-sim clock-check gds-check final-check own-checks signoff FORCE
+.PHONY: image image-final scan-sim clock-check gds-check final-check own-checks signoff-variant FORCE
 .PHONY: xprop xprop-netlist xprop-fault
 
 synth:     $(SYNTH_NETLIST)
@@ -193,6 +193,13 @@ $(STAMPS)/detail_route: $(LAYOUT)/9_1_global_route.odb FORCE
 $(LAYOUT)/9_2_route.odb: $(STAMPS)/detail_route
 	$(call stage,9_2_route,$(LAYOUT)/9_1_global_route.odb,detail_route.tcl)
 
+# The changed revision takes its final database from the ECO instead
+ifeq ($(VARIANT),eco)
+include flow/eco.mk
+else
+SCAN_LOG     := $(LOGS)/6_2_stitch.log
+CHECK_LAYOUT := $(LAYOUT)
+
 $(STAMPS)/fill: $(LAYOUT)/9_2_route.odb FORCE
 	$(call stamp,fill,$(LAYOUT)/9_2_route.def flow/fill.tcl flow/read.tcl,$(FILL_CELLS))
 
@@ -200,6 +207,7 @@ $(FINAL)/$(TOP).def: $(STAMPS)/fill
 	$(call stage,9_3_fill,$(LAYOUT)/9_2_route.odb,fill.tcl)
 
 $(FINAL)/$(TOP).def: export FINAL := $(FINAL)
+endif
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -222,7 +230,8 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds
 # on constraints without the slow driving cell.
 VIEWS      := $(FLOW_BUILD)/views
 VIEW_SDC   := $(VIEWS)/$(TOP)_views.sdc
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef \
+              $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP).v
 
 views: $(VIEW_FILES)
 
@@ -237,6 +246,17 @@ $(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).def $(VIEW_SDC) flow/views.tcl flow/scale
 		$(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
 	@grep "^views:" $(LOGS)/views_$*.log
+
+$(VIEWS)/$(TOP)_shift.sdc: $(FINAL)/$(TOP).def flow/views.tcl constraints/dpp_shift.sdc
+	@echo "views: shift constraints"
+	@mkdir -p $(VIEWS)
+	@VIEW_CORNER=shift VIEW_LIBS="$(VIEW_LIBS_typ)" VIEW_SDC=constraints/dpp_shift.sdc VIEWS=$(VIEWS) FINAL=$(FINAL) \
+		$(PNR) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_shift.log; exit 1; }
+
+$(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).def
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/$(TOP).v $@
 
 $(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).def flow/views.tcl
 	@echo "views: abstract and constraints"
@@ -285,8 +305,8 @@ image-final: $(FINAL)/$(TOP).def
 
 # Floorplan, chains and the built tree's leaves
 final-check: $(FINAL)/$(TOP).def
-	$(PYTHON) scripts/check_floorplan.py --layout $(LAYOUT) --placed $(FINAL)/$(TOP).def \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --settings flow/settings.mk --built-tree
+	$(PYTHON) scripts/check_floorplan.py --layout $(CHECK_LAYOUT) --placed $(FINAL)/$(TOP).def \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --settings flow/settings.mk --built-tree $(FINAL_CHECK_ARGS)
 
 # Insertion delay and skew of both clocks at every corner, one corner a
 # session, on the views' parasitics
@@ -308,7 +328,7 @@ gds-check: $(FINAL)/$(TOP).gds
 # Chain lengths as the stitch stage built them
 SCAN_SIM_DIR := $(FLOW_BUILD)/scan_sim
 SCAN_LENGTHS  = $(shell sed -n 's/^stitch: chain \([0-9]*\) on [a-z_]*, \([0-9]*\) flops$$/+length\1=\2/p' \
-                  $(LOGS)/6_2_stitch.log)
+                  $(SCAN_LOG))
 
 scan-sim: $(FINAL)/$(TOP).def
 	$(scan_sim_command)
@@ -340,7 +360,7 @@ xprop-fault:
 
 own-checks:
 	@status=0; \
-	for target in final-check clock-check gds-check scan-sim xprop xprop-netlist; do \
+	for target in final-check clock-check gds-check scan-sim xprop xprop-netlist $(ECO_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -348,8 +368,11 @@ own-checks:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-signoff: $(FINAL)/$(TOP).gds views
+# One revision to GDS and views, its whole sign-off under the release bars
+# and the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff-variant: $(SYNTH_NETLIST) $(FINAL)/$(TOP).gds views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --out $(BUILD)/signoff/$(VARIANT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --release $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -167,6 +167,19 @@ DRT_TIME_LIMIT    := 7200
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ---------------------------------------------------------------------------
+# Functional change
+# ---------------------------------------------------------------------------
+
+# Delay budget of the added logic from pin to pin, and how far a spare gate
+# may lie from the place its logic would take
+ECO_DELTA_PERIOD := 1.5
+ECO_SPARE_RADIUS := 60
+
+# Hold margin of the repair after the change, which pads only the new
+# paths and keeps base paths as they are
+ECO_HOLD_MARGIN  := 0.1
+
+# ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
 

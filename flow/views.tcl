@@ -24,7 +24,11 @@ set stem $::env(VIEWS)/$::env(TOP)
 # to, so it reads without the sign-off helper.
 if {$::env(VIEW_CORNER) eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $stem.lef
-    write_sdc $stem.sdc
+    write_sdc ${stem}_func.sdc
+    exit
+}
+if {$::env(VIEW_CORNER) eq "shift"} {
+    write_sdc ${stem}_shift.sdc
     exit
 }
 

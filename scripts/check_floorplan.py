@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--built-tree", action="store_true", help="fail where the layout has no clock tree")
+    parser.add_argument("--leaf-limit", type=int, help="sinks a leaf may carry, by default CTS_LEAF_FANOUT")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -360,6 +361,10 @@ def main():
         for index in range(int(first), int(first) + int(count)):
             expected[index] = clock
 
+    # Repair may size a scan gate up, so any drive strength of its cell counts
+    def same_function(master, cell):
+        return master.rsplit("_", 1)[0] == cell.rsplit("_", 1)[0]
+
     # From each scan_in the chain passes buffers and inverters, the scan
     # gates' A pins and the flops' SCD pins, and ends at its scan_out.
     def next_stop(net, index):
@@ -377,7 +382,7 @@ def main():
             for instance, pin in loads.get(net, []):
                 master = placed.components[instance][0]
                 outs = [out for out, way in lef[master]["pins"].items() if way == "OUTPUT"]
-                gate = master == settings["SCAN_GATE_CELL"] and pin == "A"
+                gate = same_function(master, settings["SCAN_GATE_CELL"]) and pin == "A"
                 if (gate or len(inputs_of(instance)) == 1) and len(outs) == 1 and (instance, outs[0]) in pin_net:
                     waiting.append(pin_net[instance, outs[0]])
         return "lost", None
@@ -432,7 +437,7 @@ def main():
     # Buffers, inverters and clock gates carry the clock on. A leaf is a net
     # that reaches a register or SRAM clock pin, and every load on it counts
     # toward its fanout, clock gates included.
-    leaf_limit = int(settings["CTS_LEAF_FANOUT"])
+    leaf_limit = args.leaf_limit or int(settings["CTS_LEAF_FANOUT"])
     clock_nets = [placed.pins[name]["net"] for name in ("clk_sample", "clk_fabric")]
     buffered = False
     leaves = {}

@@ -2,7 +2,7 @@
 # dpp.toml  Sign-off configuration of the dpp level
 # ---------------------------------------------------------------------------
 
-include = "signoff/dpp.limits.toml"
+include = ["signoff/dpp.limits.toml", "signoff/dpp-$variant.toml"]
 name    = "dpp-$variant"
 design  = "design.json"
 
