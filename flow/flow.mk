@@ -26,7 +26,7 @@ export GRT_LAYER_ADJUST GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITE
 export FLOW_DIR := flow
 
 .PHONY: synth floorplan macros pins pdn scan place spares cts route final gds views check placed-checks early equiv
-.PHONY: image image-final scan-sim clock-check gds-check final-check own-checks signoff-variant FORCE
+.PHONY: image image-final scan-sim scan-sim-sdf clock-check gds-check final-check own-checks signoff-variant record-variant FORCE
 .PHONY: xprop xprop-netlist xprop-fault
 
 synth:     $(SYNTH_NETLIST)
@@ -329,9 +329,40 @@ gds-check: $(FINAL)/$(TOP).gds
 SCAN_SIM_DIR := $(FLOW_BUILD)/scan_sim
 SCAN_LENGTHS  = $(shell sed -n 's/^stitch: chain \([0-9]*\) on [a-z_]*, \([0-9]*\) flops$$/+length\1=\2/p' \
                   $(SCAN_LOG))
+SCAN_CLOCKS   = $(shell sed -n 's/^stitch: chain \([0-9]*\) on \([a-z_]*\), [0-9]* flops$$/+clock\1=\2/p' \
+                  $(SCAN_LOG))
 
 scan-sim: $(FINAL)/$(TOP).def
 	$(scan_sim_command)
+
+# ---------------------------------------------------------------------------
+# Scan shift with the delays of the final layout
+# ---------------------------------------------------------------------------
+
+# Late delays at the slow corner and early ones at the fast corner
+SCAN_SDF_CORNERS     := slow fast
+SCAN_SDF_DELAYS_slow := max
+SCAN_SDF_DELAYS_fast := min
+
+# The shift constraints leave hold between the two clocks unchecked. In
+# phase, fabric-side table data reaches the write port of u_bg_ram inside
+# its hold window, so clk_fabric lags by half the 40 ns shift period.
+SCAN_SDF_ARGS = $(SCAN_LENGTHS) $(SCAN_CLOCKS) +fabric_phase=20
+
+# Each corner's delays come from a session of its own on the view's
+# parasitics. A warning before they are read in full, such as a net that
+# the layout lacks, means that the SPEF does not belong to this layout.
+$(FLOW_BUILD)/scan_sim_%/$(TOP).sdf: $(VIEWS)/$(TOP)_%.lib flow/sdf.tcl constraints/dpp_shift.sdc
+	@mkdir -p $(@D)
+	@echo "sdf: $*"
+	@SDF_LIBS="$(VIEW_LIBS_$*)" SDF_SDC=constraints/dpp_shift.sdc SDF_SPEF=$(VIEWS)/$(TOP)_$*.spef \
+		SDF_FILE=$@ FINAL=$(FINAL) $(PNR) flow/sdf.tcl > $(@D)/sdf.log 2>&1 \
+		|| { tail -20 $(@D)/sdf.log; rm -f $@; exit 1; }
+	@if sed -n '1,/^sdf: parasitics read/p' $(@D)/sdf.log | grep -m 5 WARNING; then \
+		rm -f $@; echo "sdf: $*: warnings, see $(@D)/sdf.log"; exit 1; fi
+
+scan-sim-sdf: $(foreach corner,$(SCAN_SDF_CORNERS),$(FLOW_BUILD)/scan_sim_$(corner)/$(TOP).sdf)
+	$(scan_sim_sdf_command)
 
 # ---------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -360,7 +391,7 @@ xprop-fault:
 
 own-checks:
 	@status=0; \
-	for target in final-check clock-check gds-check scan-sim xprop xprop-netlist $(ECO_CHECKS); do \
+	for target in final-check clock-check gds-check scan-sim scan-sim-sdf xprop xprop-netlist $(ECO_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; status=1; }; \
 	done; exit $$status
 
