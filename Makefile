@@ -12,7 +12,7 @@ CONFIG   := signoff/dpp.toml
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all cases bench mutants coverage eco-src eco-bench early ci signoff clean help
+.PHONY: all cases bench mutants coverage eco-src eco-bench early ci signoff record clean help
 
 all: place
 
@@ -26,6 +26,7 @@ help:
 	@echo "early     early sign-off on the placed design"
 	@echo "ci        what continuous integration runs"
 	@echo "signoff   both revisions to GDS and views, their whole sign-off and own checks"
+	@echo "record    renew the recorded sign-off figures of both revisions"
 
 # ---------------------------------------------------------------------------
 # Verification
@@ -102,14 +103,20 @@ ci:
 # ---------------------------------------------------------------------------
 
 # The base first, then the functional change as an ECO on the routed base,
-# from the patched copy. With SIGNOFF_FLAGS=--record the copy's figures
-# come back into runs/signoff.csv.
+# from the patched copy
 signoff:
 	@status=0; \
 	$(MAKE) signoff-variant VARIANT=base || status=1; \
 	$(MAKE) eco-src && $(MAKE) -C $(ECO_SRC) signoff-variant VARIANT=eco || status=1; \
-	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv; fi; \
 	exit $$status
+
+# Renews runs/signoff.csv for both revisions, the changed one's rows coming
+# back from the copy
+record:
+	$(MAKE) record-variant VARIANT=base
+	$(MAKE) eco-src
+	$(MAKE) -C $(ECO_SRC) record-variant VARIANT=eco
+	cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv
 
 clean:
 	rm -rf $(BUILD)/$(VARIANT)

@@ -325,7 +325,7 @@ clock-check: $(VIEW_FILES)
 gds-check: $(FINAL)/$(TOP).gds
 	$(PYTHON) scripts/check_gds_layers.py --gds $< --map $(GDS_LAYER_MAP) --layers $(CHIP_LAYERS)
 
-# Chain lengths as the stitch stage built them
+# Chain lengths and clocks as the stitch stage built them
 SCAN_SIM_DIR := $(FLOW_BUILD)/scan_sim
 SCAN_LENGTHS  = $(shell sed -n 's/^stitch: chain \([0-9]*\) on [a-z_]*, \([0-9]*\) flops$$/+length\1=\2/p' \
                   $(SCAN_LOG))
@@ -400,10 +400,17 @@ own-checks:
 # ---------------------------------------------------------------------------
 
 # One revision to GDS and views, its whole sign-off under the release bars
-# and the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# and the own checks
 signoff-variant: $(SYNTH_NETLIST) $(FINAL)/$(TOP).gds views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --release $(SIGNOFF_FLAGS) \
-		--out $(BUILD)/signoff/$(VARIANT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --release --out $(BUILD)/signoff/$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The checks whose figures runs/signoff.csv records, run apart because a
+# release run only compares with the record
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals
+
+record-variant: $(SYNTH_NETLIST) $(FINAL)/$(TOP).gds views
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --record --only $(RECORD_CHECKS) \
+		--out $(BUILD)/signoff/record-$(VARIANT)
