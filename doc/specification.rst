@@ -367,8 +367,8 @@ from registered values only::
 
     accept = (width >= MIN_WIDTH) && (peak <= CLOUD_LEVEL) && (sum > best_sum)
 
-Accept enables one clock gate in front of the best-run registers (about 150
-bits), which load the candidate at the end of that cycle. Two run ends can be
+Accept enables one clock gate in front of the best-run registers (90 bits,
+of which synthesis keeps the 57 that the wind fit reads), which load the candidate at the end of that cycle. Two run ends can be
 one bin apart, for example a run ended by bin N-2 and a one-bin run at bin
 N-1, and each candidate is still judged against a best that holds every
 earlier run. The result is therefore exact. The functional change replaces
@@ -1070,9 +1070,13 @@ Liberty at typical loads, and routed timing replaces them.
 | margin                                       | 2.1           | 2.4           |
 +----------------------------------------------+---------------+---------------+
 
-The accept term drives one gate enable instead of about 150 flop enables,
-which is what makes it fit. The functional change adds an 8-bit compare in
-parallel with the width compare and one OR, about 0.3 ns.
+The accept term drives one gate enable instead of 90 flop enables,
+which is what makes it fit. In the RTL the functional change adds an 8-bit
+compare in parallel with the width compare and one OR, about 0.3 ns. The ECO
+builds the same function by clearing the minimum width that the width
+compare reads while the peak byte is below the level, which puts the level
+compare in series ahead of the width compare and keeps every register of
+the loop. The margin that remains is given in Porirua-DPP Classifier Loop.
 
 10.4 Accumulator split
 ----------------------
@@ -1247,9 +1251,10 @@ an enable multiplexer. The other 40 flops are new. The register, hold and
 shadow bits join the leaves of their stage's clock gate, with 4 + 4 sinks on
 the two ``CLASSIFY`` gate leaves and at most 6 + 3 on the others, and the
 normalizer copies join the nearest ``clk_sample`` leaves with room. Each new
-flop enters the chain of its clock ahead of the nearest scan flop: 16 flops
-join chain 7 on ``clk_fabric``, and 32 join chains 1 and 2 on
-``clk_sample``. The added logic is synthesized on its own for a short delay
+flop enters the shortest chain of its clock within reach, ahead of the
+nearest scan flop of that chain: 16 flops join chain 7 on ``clk_fabric``,
+and 32 are spread over the seven chains on ``clk_sample``, four or five
+each. The added logic is synthesized on its own for a short delay
 and placed beside what it connects, taking a spare gate of the same kind
 where one lies within 60 um.
 
@@ -1262,7 +1267,7 @@ where one lies within 60 um.
 +--------------------------------+---------------------------------------------+
 | clock leaves that take flops   | 19, none above 8 sinks afterwards           |
 +--------------------------------+---------------------------------------------+
-| chain lengths afterwards       | chains 1 and 2: 997 and 1,013, chain 7: 568 |
+| chain lengths afterwards       | chains 0 to 3: 994, 4 to 6: 993, 7: 568     |
 +--------------------------------+---------------------------------------------+
 
 13 Verification figures

@@ -37,7 +37,8 @@ slow-corner figures of the two layouts.
 figure                    R4 (8df4621)        R5 (ed0a135)
 ========================  ==================  ==================
 setup, func, slow         -0.513 ns           +0.796 ns
-hold, func, fast          +0.028 ns           +0.048 ns
+hold, func, fast          +0.028 ns           +0.067 ns
+hold, shift, fast         --                  +0.048 ns
 setup, shift, slow        +1.607 ns           +1.375 ns
 insertion, clk_sample     --                  2.130 ns
 skew, clk_sample          --                  0.381 ns
@@ -45,8 +46,11 @@ insertion, clk_fabric     --                  1.147 ns
 skew, clk_fabric          --                  0.087 ns
 ========================  ==================  ==================
 
-The hold margin at the fast corner into the background RAM's data inputs
-is thin (+0.048 ns). The slow and fast SPEF of the hand-off views are the
+The hold margin at the fast corner is thin: +0.048 ns in shift, on the
+path from ``scan_in[6]``, and +0.067 ns in func, into ``u_acc_lo``. An
+earlier version of this table gave +0.048 ns for func and placed the
+thinnest path at the background RAM's data inputs; both were corrected from
+the sign-off reports of R5, and run R6 records the cause and the fix. The slow and fast SPEF of the hand-off views are the
 nominal extraction with the capacitance scaled by 1.12 and 0.88, because
 the kit's maximum and minimum rule sets gave 2.2 to 2.75 times the
 capacitance. Sign-off extracts its own parasitics and is not affected. The
