@@ -12,6 +12,9 @@ SCAN_LOG   := $(LOGS)/eco_chains.log
 # The floorplan checks read the base's stages, and a leaf may take sinks up
 # to the kit's fanout limit after the change
 CHECK_LAYOUT     := $(BUILD)/base/layout
+
+# The routed picture marks the new cells and the spares put to use
+IMAGE_MARKED     := $(LAYOUT)/eco.cells
 FINAL_CHECK_ARGS := --leaf-limit $(MAX_FANOUT)
 
 # The logic the change adds, synthesized alone

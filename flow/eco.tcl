@@ -192,6 +192,18 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# New cells and rewired spares, for the picture of the change
+set marked [open $::env(OUT).cells w]
+foreach inst [$block getInsts] {
+    if {![dict exists $base [$inst getName]] && ![[$inst getMaster] isFiller]} {
+        puts $marked [$inst getName]
+    }
+}
+foreach inst [lsort -unique $rewired] {
+    puts $marked [$inst getName]
+}
+close $marked
+
 write_db  $::env(OUT).odb
 write_def $::env(OUT).def
 file mkdir $::env(FINAL)

@@ -296,7 +296,11 @@ image: $(PLACED).odb
 
 image-final: $(FINAL)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" DEF=$(FINAL)/$(TOP).def \
-		IMAGE=$(FINAL)/routed.png openroad -no_init -exit scripts/routed_image.tcl > $(LOGS)/image_final.log 2>&1
+		MARKED=$(IMAGE_MARKED) IMAGE=$(FINAL)/routed.png openroad -no_init -exit scripts/routed_image.tcl > $(LOGS)/image_final.log 2>&1
+	if [ -s $(FINAL)/routed.png.marks ]; then \
+		convert $(FINAL)/routed.png -fill none -stroke white -strokewidth 2 \
+			-draw "$$(awk '{ printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 4, $$2 }' $(FINAL)/routed.png.marks)" \
+			$(FINAL)/routed.png; fi
 	convert $(FINAL)/routed.png -colors 16 PNG8:$(FINAL)/routed.png
 
 # ---------------------------------------------------------------------------
