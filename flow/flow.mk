@@ -413,7 +413,7 @@ signoff-variant: $(SYNTH_NETLIST) $(FINAL)/$(TOP).gds views
 
 # The checks whose figures runs/signoff.csv records, run apart because a
 # release run only compares with the record
-RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals
 
 record-variant: $(SYNTH_NETLIST) $(FINAL)/$(TOP).gds views
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --record --only $(RECORD_CHECKS) \
