@@ -22,6 +22,7 @@ dpp-eco,bench_spectrum_cycles,256
 dpp-eco,cell_area_um2,992909
 dpp-eco,core_area_um2,2.96284e+06
 dpp-eco,die_area_um2,3.12973e+06
+dpp-eco,eco_cells,195
 dpp-eco,excepted_endpoints,1826
 dpp-eco,exceptions,13
 dpp-eco,hold_slack_ns,0.107787
