@@ -138,10 +138,10 @@ below, and none of them needs a change of the RTL.
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | id    | failing case                             | severity | fix                                  | test or run        |
 +=======+==========================================+==========+======================================+====================+
-| F-1   | The patch changes the RTL alone. The ahb | serious  | The patch in eco/ also sets the read | every bench run of |
-|       | run writes 0xFFFF_FFFF to CLASSIFY and   |          | mask of CLASSIFY to 0xFFFF, and make | the eco variant    |
-|       | expects 0x0000_00FF back, where the      |          | writes the cases of the changed      | (planned)          |
-|       | changed revision returns 0x0000_FFFF.    |          | revision with the rule of section    |                    |
+| F-1   | The patch changes the RTL alone. The ahb | serious  | The patch in eco/ also sets the read | every run of make  |
+|       | run writes 0xFFFF_FFFF to CLASSIFY and   |          | mask of CLASSIFY to 0xFFFF, and make | eco-bench, 16 of   |
+|       | expects 0x0000_00FF back, where the      |          | writes the cases of the changed      | 16 items passed    |
+|       | changed revision returns 0x0000_FFFF.    |          | revision with the rule of section    | (runs R7 and CI)   |
 |       | Every case writes CLASSIFY as 0x4003,    |          | 12.1.                                |                    |
 |       | and under the new rule the expected      |          |                                      |                    |
 |       | records of the ahb, classify, stall,     |          |                                      |                    |
@@ -150,22 +150,23 @@ below, and none of them needs a change of the RTL.
 |       | changed revision.                        |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | F-2   | No case holds a narrow run whose peak    | serious  | Directed cases with narrow peaks in  | hard_target_rule,  |
-|       | byte lies within 9 of the level 0x40,    |          | bytes L-1, L and L+1, levels 0 and   | hard_target_zero,  |
-|       | and the level is never 0 or 255. In the  |          | 255 with saturated peaks, and run    | hard_target_full,  |
-|       | model, <= in place of <, the level plus  |          | ends at bins N-2 and N-1 (12.1).     | mutants of the     |
-|       | or minus 1, or bit 0 of the level stuck  |          |                                      | accept term        |
-|       | at 0 leaves every expected record of the |          |                                      | (planned)          |
-|       | 11 cases unchanged.                      |          |                                      |                    |
+|       | byte lies within 9 of the level 0x40,    |          | bytes L-1, L and L+1, levels 0 and   | hard_target_zero   |
+|       | and the level is never 0 or 255. In the  |          | 255 with saturated peaks, and run    | and                |
+|       | model, <= in place of <, the level plus  |          | ends at bins N-2 and N-1 (12.1).     | hard_target_full;  |
+|       | or minus 1, or bit 0 of the level stuck  |          |                                      | compare faults     |
+|       | at 0 leaves every expected record of the |          |                                      | planted by hand    |
+|       | 11 cases unchanged.                      |          |                                      | (<=, >, signed)    |
+|       |                                          |          |                                      | each fail them     |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | F-3   | A level written in mid-LOS has no        | serious  | The model takes writes at a stream   | hard_target_update |
-|       | expected result. The model refuses every |          | cycle for the registers read at a    | (planned)          |
+|       | expected result. The model refuses every |          | cycle for the registers read at a    |                    |
 |       | register write after the start except    |          | final frame, with either value       |                    |
 |       | CTRL (register 0x01c written after the   |          | allowed until the word has reached   |                    |
 |       | start), and the bench writes the         |          | the shadows (Interface 8.1), and the |                    |
 |       | registers only before the start.         |          | bench makes them at that cycle.      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | F-4   | CLASSIFY is written 300 cycles after the | minor    | Section 12.2 gives the rule at the   | hard_target_update |
-|       | first sample of final frame F, once its  |          | normalizer, as 2.7 and Interface 8.1 | (planned)          |
+|       | first sample of final frame F, once its  |          | normalizer, as 2.7 and Interface 8.1 |                    |
 |       | last sample has entered. The word        |          | do. A final frame whose first bin    |                    |
 |       | reaches the shadows within 48 cycles,    |          | reaches the accumulator after the    |                    |
 |       | and F's first bin reaches the            |          | word has arrived uses the new level, |                    |
@@ -175,31 +176,30 @@ below, and none of them needs a change of the RTL.
 |       | the first final frame that starts after  |          |                                      |                    |
 |       | cfg_pending has cleared.                 |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| F-5   | Section 12.4 ends with "listed below"    | minor    | Section 12.4 lists the provisions as | ECO run record     |
-|       | and lists nothing. The base layout holds |          | built and plans 20 spares and 28 new | with the added     |
-|       | 20 spare flops (12 on clk_sample leaves  |          | flops. A spare that is used gets its | cells, leaf sinks  |
-|       | at the classifier, 8 on clk_fabric       |          | reset pin tied anew, joins a chain   | and chain of each  |
-|       | leaves at the register file), added      |          | of its clock and moves to the leaf   | new flop (planned) |
-|       | after stitching with D, SCD, SCE and     |          | of its stage.                        |                    |
-|       | RESET_B tied low, and 40 spare gates     |          |                                      |                    |
-|       | without a MUX2. The change needs 48      |          |                                      |                    |
+| F-5   | Section 12.4 ends with "listed below"    | minor    | Section 12.4 lists the provisions as | run R7 record,     |
+|       | and lists nothing. The base layout holds |          | built and the plan: the 8 classifier | with the added     |
+|       | 20 spare flops (12 on clk_sample leaves  |          | copies take spare flops near the     | cells, leaf sinks  |
+|       | at the classifier, 8 on clk_fabric       |          | classifier, which stay on their      | and chain lengths  |
+|       | leaves at the register file), added      |          | leaves with an enable multiplexer,   |                    |
+|       | after stitching with D, SCD, SCE and     |          | rewired to a tie-high reset and into |                    |
+|       | RESET_B tied low, and 40 spare gates     |          | a chain of clk_sample; the other 40  |                    |
+|       | without a MUX2. The change needs 48      |          | flops are new.                       |                    |
 |       | flops and 24 multiplexers. The two       |          |                                      |                    |
 |       | leaves of the CLASSIFY clock gate carry  |          |                                      |                    |
 |       | 4 sinks each, so the 8 new register      |          |                                      |                    |
 |       | flops fill them to the limit of 8.       |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| F-6   | The scan shift simulation reads its      | minor    | The ECO reports its chain lengths in | scan-sim on the    |
-|       | chain lengths from the base stitch log   |          | the form of the stitch log, and the  | ECO netlist        |
-|       | (chain 7 on clk_fabric, 552 flops) and   |          | scan shift simulation of the changed | (planned)          |
-|       | compares at that length. The change adds |          | revision reads them.                 |                    |
+| F-6   | The scan shift simulation reads its      | minor    | The ECO writes the chain lengths in  | scan-sim and scan- |
+|       | chain lengths from the base stitch log   |          | the form of the stitch log, and the  | sim-sdf on the     |
+|       | (chain 7 on clk_fabric, 552 flops) and   |          | scan shift runs of the changed       | changed netlist    |
+|       | compares at that length. The change adds |          | revision read them.                  | (run R7)           |
 |       | 16 flops to chain 7 and 32 to chains 0   |          |                                      |                    |
 |       | to 6, so the run on the changed netlist  |          |                                      |                    |
 |       | fails.                                   |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | F-7   | Section 6.2 lists HT_LEVEL in the        | minor    | Section 6.2 gives 120 bits in the    | crossing check of  |
-|       | configuration word, but the base word    |          | base revision and 128 after the      | the eco variant,   |
-|       | has 120 bits and no HT_LEVEL field. The  |          | change, with HT_LEVEL in bits        | 128 hold bits      |
-|       | changed revision adds bits 127:120 of    |          | 127:120.                             | under the          |
-|       | hold and cfg_word_out.                   |          |                                      | qualified entry    |
-|       |                                          |          |                                      | (planned)          |
+|       | configuration word, but the base word    |          | base revision and 128 after the      | the eco variant    |
+|       | has 120 bits and no HT_LEVEL field. The  |          | change, with HT_LEVEL in bits        | (run R7)           |
+|       | changed revision adds bits 127:120 of    |          | 127:120.                             |                    |
+|       | hold and cfg_word_out.                   |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+

@@ -1263,7 +1263,7 @@ where one lies within 60 um.
 +================================+=============================================+
 | flops                          | 40 new, 8 spare                             |
 +--------------------------------+---------------------------------------------+
-| gates of the added logic       | 114 new, 1 spare                            |
+| gates of the added logic       | 115 new, 1 spare                            |
 +--------------------------------+---------------------------------------------+
 | clock leaves that take flops   | 19, none above 8 sinks afterwards           |
 +--------------------------------+---------------------------------------------+

@@ -1,0 +1,389 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Porirua-DPP notes for chip integration
+.. ---------------------------------------------------------------------------
+
+#############################
+Porirua-DPP Integration Notes
+#############################
+
+1 Design
+========
+
+Porirua-DPP (top ``dpp``) is a flat hard block in IHP SG13G2, 2,237.76 x
+1,398.60 um, with eight SRAM macros. It runs on two asynchronous clocks.
+``clk_sample`` (144 MHz) carries the ADC samples, the scanner marks and the
+whole datapath, and ``clk_fabric`` (100 MHz) carries the AHB-Lite slave, the
+result stream and the interrupt. The function, the registers and the record
+formats are given in Porirua-DPP Specification and Porirua-DPP Interface.
+
+The block is delivered in two revisions. The base revision is built from its
+RTL by the flow. The changed revision adds the hard-target level
+``HT_LEVEL`` (Porirua-DPP Specification, section 12) as an ECO on the routed
+base database, which keeps the outline, the pins, the power grid, the SRAM
+placement and the clock trees. Either revision therefore fits the same slot
+of the chip, and only the files listed in section 8 differ.
+
+2 Ports
+=======
+
+2.1 Pin placement
+-----------------
+
+Signal pins are on the west, south and east edges, each group facing the
+logic that it serves. The north edge has no signal pin. The table gives each
+edge's layer and pitch, the order of its pins and the span of their
+positions in die coordinates, measured on the final layout of run R6. The
+changed revision keeps every pin where it is.
+
++-------+--------------+---------------------------------------------------+---------------------+
+| edge  | layer, pitch | order (south to north, or west to east)           | span (um)           |
++=======+==============+===================================================+=====================+
+| west  | Metal3,      | ``adc_i[0]`` to ``adc_i[11]``, ``rst_sample_n``,  | y 1,004.64 to       |
+|       | 1.68 um      | ``clk_sample``, ``adc_q[0]`` to ``adc_q[11]``,    | 1,048.32            |
+|       |              | ``adc_valid``                                     |                     |
++-------+--------------+---------------------------------------------------+---------------------+
+| south | Metal2,      | ``mark_valid``, ``mark_revolution``,              | x 2,004.48 to       |
+|       | 1.92 um      | ``mark_azimuth[0]`` to ``mark_azimuth[11]``,      | 2,064.00            |
+|       |              | ``test_mode``, ``scan_en``, then ``scan_in[k]``   |                     |
+|       |              | and ``scan_out[k]`` in pairs for k = 0 to 7       |                     |
++-------+--------------+---------------------------------------------------+---------------------+
+| east  | Metal3,      | ``res_ready``, ``res_valid``, ``res_data[0]`` to  | y 213.36 to 472.08  |
+|       | 1.68 um      | ``res_data[63]``, ``irq``, ``rst_fabric_n``,      |                     |
+|       |              | ``clk_fabric``, ``ahb_hreadyout``, ``ahb_hresp``, |                     |
+|       |              | ``ahb_hrdata[0]`` to ``ahb_hrdata[31]``,          |                     |
+|       |              | ``ahb_hsel``, ``ahb_htrans[1:0]``,                |                     |
+|       |              | ``ahb_hwrite``, ``ahb_hsize[2:0]``,               |                     |
+|       |              | ``ahb_hready``, ``ahb_haddr[11:0]``,              |                     |
+|       |              | ``ahb_hwdata[0]`` to ``ahb_hwdata[31]``           |                     |
++-------+--------------+---------------------------------------------------+---------------------+
+
+The west group stands in the upper band beside the window unit, between the
+north and south macro rows. The south group lies east of ``u_bg_ram``, and
+the east group beside the result FIFO and the AHB slave. Each clock pin sits
+inside the bus that it times.
+
+2.2 Budgets and environment
+---------------------------
+
+The budget of every port is given in Porirua-DPP Interface, section 1. The
+budgets apply in the functional mode and count from the mean clock arrival
+at the block's registers. The block was timed and signed off with the
+further conditions below.
+
++-----------------------------------+--------------------------------------------------+
+| item                              | condition                                        |
++===================================+==================================================+
+| driver of every input             | ``sg13g2_buf_2``                                 |
++-----------------------------------+--------------------------------------------------+
+| load on every output              | 20 fF                                            |
++-----------------------------------+--------------------------------------------------+
+| ``rst_fabric_n``                  | released on ``clk_fabric`` with the AHB input    |
+|                                   | budget of 5.5 ns, recovery and removal timed     |
++-----------------------------------+--------------------------------------------------+
+| ``rst_sample_n``                  | at most 6.944 ns from the pin to the reset       |
+|                                   | synchronizer, no hold check                      |
++-----------------------------------+--------------------------------------------------+
+| ``scan_in``, ``scan_out`` (shift) | 10 ns input and output delay in the 40 ns shift  |
+|                                   | period                                           |
++-----------------------------------+--------------------------------------------------+
+| ``scan_en``, ``test_mode``        | held at 0 in the functional mode                 |
++-----------------------------------+--------------------------------------------------+
+
+The Liberty models of the hand-off views are built without the driving
+cell, so that the chip's own drivers are timed against them.
+
+3 Supplies
+==========
+
+3.1 Supply pins
+---------------
+
+The grid has Metal1 rails, Metal5 straps over the SRAMs only, and TopMetal1
+straps over the whole core. The TopMetal1 straps are the block's supply
+pins ``VDD`` and ``VSS``. They run north to south over the core height
+(y = 18.7 to 1,379.9 um), 2.2 um wide at a pitch of 75.6 um for each net.
+The first ``VSS`` strap is 18.9 um inside the west core edge (x = 49.14 um),
+and every ``VDD`` strap lies 37.8 um east of a ``VSS`` strap. The final
+layout of run R6 has 29 full-height straps of each net and a few short
+TopMetal1 pieces over the SRAMs, which belong to the same pins.
+
+The block draws no shape on TopMetal2, and the final GDS of each revision is
+checked for this. The chip connects the block from TopMetal2, with straps
+that cross the TopMetal1 straps and vias at the crossings. The abstract LEF
+blocks Metal1 to TopMetal1 over the whole outline and leaves TopMetal2
+free. Signal routing inside the block uses Metal2 to Metal5.
+
+3.2 Metal fill and density
+--------------------------
+
+The block contains filler cells only (``sg13g2_fill_1`` to
+``sg13g2_fill_8``). It has no metal fill on any layer and no decap cells,
+because the kit's decap cells break Metal1 spacing (M1.b). The block's DRC
+run does not check density. Metal fill and the density checks are left to
+the chip and must be run on the merged GDS with the block in place.
+
+3.3 Static IR drop and power
+----------------------------
+
+The limit on static IR drop is 2% of the supply on each rail, for the chip
+as a whole. The drop inside the block adds to the drop of the chip grid that
+feeds its straps, so the block's figure is its share of that limit. The chip
+grid must keep its own drop at the block's TopMetal1 straps within 2% less
+the block's figure. The block's figure is measured by sign-off with the
+TopMetal1 pins as ideal sources, at the power of the workload run on the
+final netlist with extracted parasitics at the typical corner. The figures
+are given below.
+
++-------------------------------+---------------------------------------------------------+---------------------------------------------------------+
+| figure                        | base revision, run R6                                   | changed revision, run R7                                |
++===============================+=========================================================+=========================================================+
+| static IR drop, worst rail    | 0.079% (0.95 mV), run R6                                | 0.079% (0.95 mV), run R7                                |
++-------------------------------+---------------------------------------------------------+---------------------------------------------------------+
+| power on the workload         | 73.8 mW, run R6                                         | 73.9 mW, run R7                                         |
++-------------------------------+---------------------------------------------------------+---------------------------------------------------------+
+
+4 Clocks
+========
+
+Each domain has its own tree, with at most 2.7 ns of insertion delay and
+0.6 ns of skew over every register and SRAM clock pin (Porirua-DPP
+Specification, section 9). Clock gates are nodes of the tree and not sinks.
+The ECO adds no clock cell. Its new flops join existing leaves, with at most
+eight sinks on a leaf afterwards.
+
+The top balances the clocks of the ADC receiver, the scanner controller and
+the fabric to the block's insertion delay in the matching domain at each
+corner. The figures below give the insertion delay, which is the latest
+clock arrival at a register or SRAM clock pin, and the skew after it, as
+``make clock-check`` reports it from ``scripts/check_clock_tree.tcl`` on the
+final layout and each corner's view parasitics. The same check holds the
+skew of each domain to 0.6 ns. The slow corner is 1.08 V and 125 C, the
+typical 1.20 V and 25 C, and the fast 1.32 V with the cells at -40 C and the
+SRAMs at -55 C, as the kit provides them.
+
++----------------+--------+------------------------------------------+------------------------------------------+
+| clock          | corner | base revision, run R6 (ns)               | changed revision, run R7 (ns)            |
++================+========+==========================================+==========================================+
+| ``clk_sample`` | slow   | 1.799 / 0.390                            | 1.801 / 0.388                            |
++----------------+--------+------------------------------------------+------------------------------------------+
+| ``clk_sample`` | typ    | 1.118 / 0.237                            | 1.123 / 0.239                            |
++----------------+--------+------------------------------------------+------------------------------------------+
+| ``clk_sample`` | fast   | 0.741 / 0.154                            | 0.742 / 0.154                            |
++----------------+--------+------------------------------------------+------------------------------------------+
+| ``clk_fabric`` | slow   | 1.249 / 0.068                            | 1.256 / 0.072                            |
++----------------+--------+------------------------------------------+------------------------------------------+
+| ``clk_fabric`` | typ    | 0.780 / 0.042                            | 0.784 / 0.046                            |
++----------------+--------+------------------------------------------+------------------------------------------+
+| ``clk_fabric`` | fast   | 0.517 / 0.029                            | 0.517 / 0.031                            |
++----------------+--------+------------------------------------------+------------------------------------------+
+
+Note that the port budgets count from the mean arrival, which lies below
+the insertion delay by at most the skew. The constraints in the views
+replace that mean by the register clock pin whose arrival lies nearest to
+it.
+
+5 Resets
+========
+
+Both resets are active low. ``rst_sample_n`` is asserted asynchronously and
+released through a synchronizer inside the block, at any time.
+``rst_fabric_n`` is asserted asynchronously and must be released
+synchronously to ``clk_fabric``, because the fabric domain uses it directly
+and its AHB slave takes a transfer in the first cycle after release. Both
+clocks must run while either reset is asserted, and each reset must last at
+least 30 ns (Porirua-DPP Specification, section 6.5). That length holds at
+least three rising edges of the other domain's clock, which the link reset
+there needs to assert.
+
+The resets need no order. At power-up both are asserted together for at
+least 30 ns. Later either one can be asserted alone at any time, also in
+mid-traffic, while the other clock keeps running. The effect of each
+reset alone is summarized below from Porirua-DPP Specification, section 6.4,
+and the behaviour at each port group is given in Porirua-DPP Interface,
+section 7.
+
++------------------+-------------------------------------------------------------------------+
+| reset            | effect when asserted alone                                              |
++==================+=========================================================================+
+| ``rst_sample_n`` | The pipeline, the LOS and revolution state, a solve or refresh in       |
+|                  | progress and pending events are cleared, and FIFO entries behind the    |
+|                  | output register are dropped. A record already offered on ``res_data``   |
+|                  | stays until it is taken. The registers keep working, table accesses get |
+|                  | ERROR until the sample side reports stopped, and the configuration is   |
+|                  | sent again after release. The pipeline restarts if ``CTRL.run`` is 1.   |
++------------------+-------------------------------------------------------------------------+
+| ``rst_fabric_n`` | The registers, counters and the result output register return to their  |
+|                  | reset values. The sample side's link reset clears its configuration     |
+|                  | shadows, so the pipeline stops as if run had fallen. The configuration  |
+|                  | is sent again after release, and the next start begins a new LOS.       |
++------------------+-------------------------------------------------------------------------+
+
+Window and background table contents are kept through both resets.
+
+6 Scan
+======
+
+The block has full scan with clock gating in eight chains from
+``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the ``clk_sample``
+flops and chain 7 the ``clk_fabric`` flops. A chain never mixes the clocks,
+so it needs no lockup latch.
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns
+(25 MHz). ``scan_en`` opens every clock gate through its test enable, and
+``test_mode`` bypasses the reset synchronizers so that both resets are
+controlled from their pins. The tester must hold both resets inactive (high)
+for the whole shift, as the shift constraints assume. An AND gate with
+``scan_en`` stands at each end of every chain, so ``scan_out`` reads 0 and
+``scan_in`` is ignored while ``scan_en`` is 0.
+
+The chain lengths of both revisions are given below, from the stitch log of
+run R6 and the ECO's chain log of run R7.
+
++-------+----------------+-------------------------+--------------------------+
+| chain | clock          | base revision, run R6   | changed revision, run R7 |
++=======+================+=========================+==========================+
+| 0     | ``clk_sample`` | 989                     | 994                      |
++-------+----------------+-------------------------+--------------------------+
+| 1     | ``clk_sample`` | 989                     | 994                      |
++-------+----------------+-------------------------+--------------------------+
+| 2     | ``clk_sample`` | 989                     | 994                      |
++-------+----------------+-------------------------+--------------------------+
+| 3     | ``clk_sample`` | 989                     | 994                      |
++-------+----------------+-------------------------+--------------------------+
+| 4     | ``clk_sample`` | 989                     | 993                      |
++-------+----------------+-------------------------+--------------------------+
+| 5     | ``clk_sample`` | 989                     | 993                      |
++-------+----------------+-------------------------+--------------------------+
+| 6     | ``clk_sample`` | 989                     | 993                      |
++-------+----------------+-------------------------+--------------------------+
+| 7     | ``clk_fabric`` | 552                     | 568                      |
++-------+----------------+-------------------------+--------------------------+
+| total |                | 7,475                   | 7,523                    |
++-------+----------------+-------------------------+--------------------------+
+
+The ECO places each new flop in the shortest chain of its clock, ahead of a
+nearby scan flop, so the order of the chains differs between the revisions.
+Test patterns must be generated from the netlist of the revision under
+test.
+
+7 Revisions
+===========
+
+Both revisions have the same ports, the same ``ID`` value (0x4450_0801) and
+the same register map. They differ only in the hard-target rule of the
+classifier and the field that sets it, as listed below.
+
++--------------------------------+------------------------------+-----------------------------------+
+| item                           | base revision                | changed revision                  |
++================================+==============================+===================================+
+| ``CLASSIFY`` bits 15:8         | read 0, writes ignored       | ``HT_LEVEL``, read-write, reset 0 |
+| (``HT_LEVEL``)                 |                              |                                   |
++--------------------------------+------------------------------+-----------------------------------+
+| narrow run (width below        | always rejected              | rejected only when its peak byte  |
+| ``MIN_WIDTH``)                 |                              | reaches ``HT_LEVEL``              |
++--------------------------------+------------------------------+-----------------------------------+
+| configuration word             | 120 bits                     | 128 bits, ``HT_LEVEL`` in 127:120 |
++--------------------------------+------------------------------+-----------------------------------+
+| flops added                    |                              | 48 (40 new, 8 spare flops used)   |
++--------------------------------+------------------------------+-----------------------------------+
+| sign-off configuration         | ``dpp-base``                 | ``dpp-eco``                       |
++--------------------------------+------------------------------+-----------------------------------+
+
+With ``HT_LEVEL`` at its reset value of 0 the changed revision behaves as
+the base revision, so software that never writes the field sees the base
+rule in both. Software tells the revisions apart by writing a nonzero level
+to ``CLASSIFY`` while the block is stopped (``CTRL.run`` 0 and
+``STATUS.stopped`` 1) and reading it back. Bits 15:8 return the level in
+the changed revision and 0 in the base revision. The field should then be
+written back to the level the application wants. The rule is given in full
+in Porirua-DPP Specification, section 12.
+
+8 Hand-off views
+================
+
+``make gds views`` writes the final GDS and the views of the base revision
+to ``build/base/``. The changed revision is built from a patched copy of
+the sources with ``make eco-src`` followed by
+``make -C build/eco-src gds views VARIANT=eco``, which writes to
+``build/eco/``. ``make signoff`` builds both revisions to GDS and
+views and signs them off. The files of each revision are listed below, with
+``<revision>`` standing for ``base`` or ``eco``.
+
++---------------------------------------------+----------------------------------------------------------+
+| file                                        | content                                                  |
++=============================================+==========================================================+
+| ``build/<revision>/final/dpp.gds``          | final layout, cells and SRAMs merged                     |
++---------------------------------------------+----------------------------------------------------------+
+| ``build/<revision>/views/dpp.lef``          | abstract with pins, supply straps and obstructions       |
++---------------------------------------------+----------------------------------------------------------+
+| ``build/<revision>/views/dpp.v``            | final netlist, without filler cells                      |
++---------------------------------------------+----------------------------------------------------------+
+| ``build/<revision>/views/dpp_slow.lib``,    | timing model of each corner, each written in a session   |
+| ``dpp_typ.lib``, ``dpp_fast.lib``           | that loads that corner's libraries alone                 |
++---------------------------------------------+----------------------------------------------------------+
+| ``build/<revision>/views/dpp_slow.spef``,   | parasitics of each corner, written in the same session   |
+| ``dpp_typ.spef``, ``dpp_fast.spef``         | as its timing model                                      |
++---------------------------------------------+----------------------------------------------------------+
+| ``build/<revision>/views/dpp_func.sdc``     | functional constraints, with the port budgets' reference |
+|                                             | registers resolved                                       |
++---------------------------------------------+----------------------------------------------------------+
+| ``build/<revision>/views/dpp_shift.sdc``    | scan shift constraints, resolved in the same way         |
++---------------------------------------------+----------------------------------------------------------+
+
+Each timing model comes from a session of its own because a session with
+several corners loaded would give every model the slow corner's clock to
+output, which hides hold misses at the top. The written constraints hold
+the resolved reference pins, so they read without the sign-off command's own
+procedures for the mean clock arrival. Each corner session also writes its
+worst setup and hold paths beside the model (``dpp_<corner>.setup.rpt`` and
+``dpp_<corner>.hold.rpt``).
+
+9 Known weaknesses
+==================
+
+The weaknesses below are known from the run records and are left open.
+
++-------------------------------------------+------------------------------------------------------------+
+| weakness                                  | effect and cover                                           |
++===========================================+============================================================+
+| Mutants 92 and 102 survive the testbench  | Neither changes behaviour at the ports. Mutant 92 adds     |
+| (run R3).                                 | background RAM reads whose data is never used. Mutant 102  |
+|                                           | loads the configuration shadows in every cycle, which      |
+|                                           | moves the cycle in which a new word takes effect inside    |
+|                                           | the window that Porirua-DPP Interface, section 8.1 leaves  |
+|                                           | free. The fault it stands for, sampling a word while it    |
+|                                           | changes across the clocks, cannot be seen in a zero-delay  |
+|                                           | simulation.                                                |
++-------------------------------------------+------------------------------------------------------------+
+| The slow and fast SPEF of the views are   | The kit's maximum and minimum rule sets gave 2.2 to 2.75   |
+| the nominal extraction with every         | times the capacitance, so they were not used. The slow and |
+| capacitance scaled by 1.12 and 0.88.      | fast insertion delays of section 4 rest on these files.    |
+|                                           | Sign-off extracts its own parasitics and is not affected.  |
++-------------------------------------------+------------------------------------------------------------+
+| The views were not read back into another | A fault in the LEF, Liberty or SDC would first show at the |
+| tool.                                     | chip.                                                      |
++-------------------------------------------+------------------------------------------------------------+
+| The DRC run does not check density, and   | Density is checked only once the chip has filled the       |
+| the block has no metal fill.              | merged GDS (section 3.2).                                  |
++-------------------------------------------+------------------------------------------------------------+
+| With both shift clocks in phase, data of  | The shift constraints leave this crossing untimed, and the |
+| ``clk_fabric`` reaches the write port of  | timed scan shift runs with ``clk_fabric`` half a shift     |
+| ``u_bg_ram`` inside its hold window in    | period late. In phase, the SRAM holds unknown words after  |
+| shift (scan shift with the slow and fast  | shift. No chain passes through an SRAM, so the chains are  |
+| SDF, runs R6 and R7).                     | not affected.                                              |
++-------------------------------------------+------------------------------------------------------------+
+| The kit's extra DRC rules are not run in  | The release runs R6 and R7 of over 10,000 cells leave them |
+| a release.                                | out, as sign-off does for every release of that size.      |
++-------------------------------------------+------------------------------------------------------------+
+| The ECO picks a chain link by distance    | A spare flop's scan input loads ``save_sum[2]`` of the     |
+| and chain length, not by slack.           | wind fit's multiplier, whose path fell from +0.897 ns to   |
+|                                           | +0.568 ns in run R7 and still meets.                       |
++-------------------------------------------+------------------------------------------------------------+
+| The equivalence check holds ``scan_en``   | The shift paths are checked by the scan shift simulation   |
+| at 0 and does not judge glitches or       | only, and the crossings by the crossing check.             |
+| crossings.                                |                                                            |
++-------------------------------------------+------------------------------------------------------------+
+| The four-state simulation covers only the | Each reset alone and resets in mid-traffic are covered by  |
+| power-up with both resets together.       | the two-state testbench only, and the shift mode by the    |
+|                                           | scan shift simulation.                                     |
++-------------------------------------------+------------------------------------------------------------+
