@@ -2,9 +2,9 @@
 .. r6_four_state.rst  Four-state run after reset, RTL and final netlist
 .. ---------------------------------------------------------------------------
 
-#############################
-R6 Four-state run after reset
-#############################
+##########################
+Four-state run after reset
+##########################
 
 The sign-off bench runs in two states, so an output that a missing reset
 leaves unknown cannot be seen there. The bench in ``tests/xprop`` runs the
@@ -25,8 +25,8 @@ must be known while ``res_valid`` is 1. ``ahb_hrdata`` must be known as each
 read completes. The run fails unless five LOS records, one no-fit and one
 fit record are taken and ``irq`` is seen high while a record is offered.
 
-The runs were made on the RTL of commit 7a2bd5f and on the final routed
-netlist built from it (its synthesis stamp matches that RTL), with the
+The runs below were made before run R6, on the RTL of commit 7a2bd5f and on
+the final routed netlist built from it (its synthesis stamp matches that RTL), with the
 kit's cell and SRAM models and no specify blocks. The netlist run was
 started with make's ``-o build/base/final/dpp.def``, so that no layout
 stage could run. The fault run copies the RTL into the build folder and
@@ -92,3 +92,7 @@ resets together runs in four states. Each reset alone and resets in
 mid-traffic are covered by the two-state sign-off bench only. ``scan_en``
 and ``test_mode`` stay at 0, and the shift mode is covered by the scan
 shift run.
+
+Run R6 ran both four-state checks again among the own checks of ``make
+signoff``, on the rebuilt base netlist, and run R7 on the changed revision's
+RTL and netlist. Every one of them passed with no unknown cycle.

@@ -22,6 +22,8 @@ R2   0922556  placement      +0.661      +1.147      0.000   --      --        -
 R3   9502cc2  bench mutants  --          --          --      --      --        --   --         --      ``r3_mutants.rst``
 R4   8df4621  sign-off       -0.513      --          -0.513  +0.028  0         0    --         60,691  ``r4_first_route.rst``
 R5   14e09a2  sign-off       +0.796      --          0.000   +0.048  0         0    1,617,086  60,744  ``r5_signoff.rst``
+R6   235d32f  sign-off       +0.714      +1.053      0.000   +0.112  0         0    1,626,826  61,930  ``r6_signoff.rst``
+R7   235d32f  ECO sign-off   +0.568      +0.560      0.000   +0.108  0         0    1,630,740  62,125  ``r7_eco.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
