@@ -30,11 +30,7 @@ def is_output(master, pin):
     return pin in OUTPUT_PINS or "DOUT" in pin
 
 
-def read_netlist(path, module=None):
-    text = open(path).read()
-    if module:
-        text = re.search(rf"module {module}\b.*?endmodule", text, re.S).group(0)
-    header, body = text.split(");", 1)
+def read_ports(body):
     ports = {}
     for direction, width, names in re.findall(r"\b(input|output)\s+(\[\d+:\d+\])?\s*([^;]*);", body):
         for name in names.split(","):
@@ -45,6 +41,15 @@ def read_netlist(path, module=None):
                     ports[f"{name}[{bit}]"] = direction
             else:
                 ports[name] = direction
+    return ports
+
+
+def read_netlist(path, module=None):
+    text = open(path).read()
+    if module:
+        text = re.search(rf"module {module}\b.*?endmodule", text, re.S).group(0)
+    header, body = text.split(");", 1)
+    ports = read_ports(body)
     instances = {}
     for master, name, pins in re.findall(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.S | re.M):
         connections = {}

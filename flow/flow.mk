@@ -193,9 +193,12 @@ $(STAMPS)/detail_route: $(LAYOUT)/9_1_global_route.odb FORCE
 $(LAYOUT)/9_2_route.odb: $(STAMPS)/detail_route
 	$(call stage,9_2_route,$(LAYOUT)/9_1_global_route.odb,detail_route.tcl)
 
-# The changed revision takes its final database from the ECO instead
+# The changed revision takes its final database from the ECO instead, and
+# revision C from a metal-only change of the changed revision
 ifeq ($(VARIANT),eco)
 include flow/eco.mk
+else ifeq ($(VARIANT),metal)
+include flow/metal.mk
 else
 SCAN_LOG     := $(LOGS)/6_2_stitch.log
 CHECK_LAYOUT := $(LAYOUT)
@@ -207,6 +210,16 @@ $(FINAL)/$(TOP).def: $(STAMPS)/fill
 	$(call stage,9_3_fill,$(LAYOUT)/9_2_route.odb,fill.tcl)
 
 $(FINAL)/$(TOP).def: export FINAL := $(FINAL)
+endif
+
+# Sign-off's frozen table holds TopMetal1 alone, because signal routes share
+# Metal5 with the grid. The supply wiring of every layer is compared here.
+ifdef FROZEN_START
+ECO_CHECKS := grid-frozen
+
+.PHONY: grid-frozen
+grid-frozen: $(FINAL)/$(TOP).def
+	$(PYTHON) scripts/check_grid_frozen.py --start $(FROZEN_START)/$(TOP).def --final $(FINAL)/$(TOP).def
 endif
 
 # ---------------------------------------------------------------------------
@@ -351,7 +364,9 @@ SCAN_SDF_DELAYS_fast := min
 # The shift constraints leave hold between the two clocks unchecked. In
 # phase, fabric-side table data reaches the write port of u_bg_ram inside
 # its hold window, so clk_fabric lags by half the 40 ns shift period.
-SCAN_SDF_ARGS = $(SCAN_LENGTHS) $(SCAN_CLOCKS) +fabric_phase=20
+# Revision C disables that SRAM in shift and runs both clocks in phase.
+SCAN_FABRIC_PHASE ?= 20
+SCAN_SDF_ARGS = $(SCAN_LENGTHS) $(SCAN_CLOCKS) +fabric_phase=$(SCAN_FABRIC_PHASE)
 
 # Each corner's delays come from a session of its own on the view's
 # parasitics. A warning before they are read in full, such as a net that

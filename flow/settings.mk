@@ -180,6 +180,17 @@ ECO_SPARE_RADIUS := 60
 ECO_HOLD_MARGIN  := 0.1
 
 # ---------------------------------------------------------------------------
+# Revision C
+# ---------------------------------------------------------------------------
+
+# The spare flop on this scan data net moves to another link of its chain,
+# within this distance of the spare. A patch takes existing nets within
+# the reach of the pin that it serves.
+METAL_RELINK      := u_windfit.u_los.u_multiplier.save_sum[2]
+METAL_LINK_RADIUS := 150
+METAL_REACH       := 300
+
+# ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
 
