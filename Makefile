@@ -12,7 +12,8 @@ CONFIG   := signoff/dpp.toml
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all cases bench mutants coverage eco-src eco-bench early ci signoff record clean help
+.PHONY: all cases bench mutants coverage eco-src eco-bench metal-src metal-bench early ci signoff record
+.PHONY: drc-full density clean help
 
 all: place
 
@@ -21,12 +22,15 @@ help:
 	@echo "bench     run the testbench through the sign-off command"
 	@echo "eco-src   patched copy of the sources for the functional change"
 	@echo "eco-bench run the testbench on the patched copy"
+	@echo "metal-src, metal-bench   the same for revision C"
 	@echo "synth floorplan macros pins pdn scan place   flow stages"
 	@echo "check     hold the placed design to the floorplan and scan targets"
 	@echo "early     early sign-off on the placed design"
 	@echo "ci        what continuous integration runs"
-	@echo "signoff   both revisions to GDS and views, their whole sign-off and own checks"
-	@echo "record    renew the recorded sign-off figures of both revisions"
+	@echo "signoff   the three revisions to GDS and views, their whole sign-off and own checks"
+	@echo "drc-full  the whole DRC deck, extra rules included, on each revision's GDS"
+	@echo "density   the kit's density rules on each revision's GDS"
+	@echo "record    renew the recorded sign-off figures of the three revisions"
 
 # ---------------------------------------------------------------------------
 # Verification
@@ -61,20 +65,37 @@ $(ECO_SUM): FORCE
 		| sort -z | xargs -0 md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The link build -> .. inside the copy sends its build paths to this build
-# folder.
-$(ECO_STAMP): $(ECO_SUM)
-	@mkdir -p $(ECO_SRC)
-	rsync -a --delete --exclude /build --exclude /.git --exclude __pycache__ ./ $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
-	ln -sfn .. $(ECO_SRC)/build
-	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --eco tests/cases
+# A patched copy: the working tree, the patches in order, and a link
+# build -> .. that sends its build paths to this build folder
+define patched_copy
+	@mkdir -p $(1)
+	rsync -a --delete --exclude /build --exclude /.git --exclude __pycache__ ./ $(1)/
+	cd $(1) && for patch in $(2); do patch -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	ln -sfn .. $(1)/build
+	cd $(1) && $(PYTHON) model/gen_cases.py --eco tests/cases
 	@touch $@
+endef
+
+$(ECO_STAMP): $(ECO_SUM)
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCH))
 
 eco-src: $(ECO_STAMP)
 
 eco-bench: eco-src
 	cd $(ECO_SRC) && $(SIGNOFF) run $(CONFIG) -D variant=eco --only design,bench --out $(abspath $(BUILD))/signoff/eco-bench
+
+# Revision C: the changed revision's patch, then its own
+METAL_PATCH := eco/dpp_metal.patch
+METAL_SRC   := $(BUILD)/metal-src
+METAL_STAMP := $(BUILD)/metal-src.done
+
+$(METAL_STAMP): $(ECO_SUM)
+	$(call patched_copy,$(METAL_SRC),$(ECO_PATCH) $(METAL_PATCH))
+
+metal-src: $(METAL_STAMP)
+
+metal-bench: metal-src
+	cd $(METAL_SRC) && $(SIGNOFF) run $(CONFIG) -D variant=metal --only design,bench --out $(abspath $(BUILD))/signoff/metal-bench
 
 # ---------------------------------------------------------------------------
 # Implementation
@@ -87,36 +108,70 @@ include flow/flow.mk
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The bench, its mutants and coverage, the bench of the functional change,
+# The bench, its mutants and coverage, the benches of the later revisions,
 # then the flow through placement with its checks, equivalence of the placed
 # netlist and the early sign-off.
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) eco-bench
+	$(MAKE) metal-bench
 	$(MAKE) xprop
 	$(MAKE) place check placed-checks
 	$(MAKE) equiv
 	$(MAKE) early
 
 # ---------------------------------------------------------------------------
-# Sign-off of both revisions
+# Sign-off of the three revisions
 # ---------------------------------------------------------------------------
 
 # The base first, then the functional change as an ECO on the routed base,
-# from the patched copy
+# then revision C as a metal-only change of the changed revision, each from
+# its patched copy
 signoff:
 	@status=0; \
 	$(MAKE) signoff-variant VARIANT=base || status=1; \
 	$(MAKE) eco-src && $(MAKE) -C $(ECO_SRC) signoff-variant VARIANT=eco || status=1; \
+	$(MAKE) metal-src && $(MAKE) -C $(METAL_SRC) signoff-variant VARIANT=metal || status=1; \
 	exit $$status
 
-# Renews runs/signoff.csv for both revisions, the changed one's rows coming
-# back from the copy
+# Renews runs/signoff.csv for the three revisions, the later ones' rows
+# coming back from their copies
 record:
 	$(MAKE) record-variant VARIANT=base
 	$(MAKE) eco-src
 	$(MAKE) -C $(ECO_SRC) record-variant VARIANT=eco
 	cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv
+	$(MAKE) metal-src
+	$(MAKE) -C $(METAL_SRC) record-variant VARIANT=metal
+	cp $(METAL_SRC)/runs/signoff.csv runs/signoff.csv
+
+# The folder that holds a revision's sources
+revision_dir = $(if $(filter base,$(1)),.,$(BUILD)/$(1)-src)
+
+# The kit's whole DRC deck, extra rules included, on each final GDS. A
+# release of over 10,000 cells leaves the extra rules out, so every release
+# runs this too. The three runs take about an hour side by side.
+REVISIONS := base eco metal
+
+drc-full:
+	$(MAKE) -j 3 $(addprefix drc-full-,$(REVISIONS))
+
+drc-full-%: FORCE
+	cd $(call revision_dir,$*) && $(SIGNOFF) run $(CONFIG) -D variant=$* --only drc \
+		--out $(abspath $(BUILD))/signoff/drc-full-$*
+
+# The kit's density rules, from a configuration of their own. The block
+# ships without metal fill, so the chip's fill must meet the markers of
+# minimum density (integration notes).
+density:
+	$(MAKE) -j 3 $(addprefix density-,$(REVISIONS))
+
+density-%: FORCE
+	cd $(call revision_dir,$*) && $(SIGNOFF) run signoff/density.toml -D variant=$* --only drc \
+		--out $(abspath $(BUILD))/signoff/density-$*
+
+drc-full-eco density-eco: eco-src
+drc-full-metal density-metal: metal-src
 
 clean:
 	rm -rf $(BUILD)/$(VARIANT)
