@@ -215,7 +215,7 @@ endif
 # Sign-off's frozen table holds TopMetal1 alone, because signal routes share
 # Metal5 with the grid. The supply wiring of every layer is compared here.
 ifdef FROZEN_START
-ECO_CHECKS := grid-frozen
+ECO_CHECKS := grid-frozen $(CHANGE_CHECKS)
 
 .PHONY: grid-frozen
 grid-frozen: $(FINAL)/$(TOP).def

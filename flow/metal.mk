@@ -7,6 +7,7 @@ METAL_DIR    := $(FLOW_BUILD)/metal
 METAL_EDITS  := $(METAL_DIR)/edits.tcl
 METAL_SLACK  := $(METAL_DIR)/slack.txt
 SCAN_LOG     := $(LOGS)/metal_chains.log
+SCAN_ORDER   := $(LOGS)/metal_chain_order.txt
 
 # The floorplan checks read the base's stages, and a leaf may take sinks up
 # to the kit's fanout limit
@@ -39,7 +40,7 @@ $(METAL_EDITS): $(STAMPS)/metal_plan
 	@$(PYTHON) flow/metal_plan.py --netlist $(START_FINAL)/$(TOP).v --def $(START_FINAL)/$(TOP).def \
 		--reference $(SYNTH_NETLIST) --liberty $(SLOW_LIBS) --slack $(METAL_SLACK) \
 		--relink '$(METAL_RELINK)' --radius $(METAL_LINK_RADIUS) --reach $(METAL_REACH) \
-		--chains $(SCAN_LOG) --out $@ --report $(LOGS)/metal_plan.log
+		--chains $(SCAN_LOG) --order $(SCAN_ORDER) --out $@ --report $(LOGS)/metal_plan.log
 
 # Rewiring, routing of the touched nets, antenna check and timing
 $(STAMPS)/metal: $(METAL_EDITS) FORCE
@@ -53,3 +54,11 @@ $(FINAL)/$(TOP).def: export FINAL       := $(FINAL)
 $(FINAL)/$(TOP).def: export METAL_EDITS := $(METAL_EDITS)
 
 FROZEN_START := $(START_FINAL)
+
+# The moved link changes the order of two chains, which the shift
+# simulation cannot see, so the final netlist's chains are traced
+CHANGE_CHECKS := chain-order
+
+.PHONY: chain-order
+chain-order: $(FINAL)/$(TOP).def
+	$(PYTHON) scripts/check_chain_order.py --netlist $(FINAL)/$(TOP).v --order $(SCAN_ORDER)

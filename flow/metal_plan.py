@@ -472,7 +472,8 @@ def main():
     parser.add_argument("--radius", type=float, default=150.0, help="reach of a moved scan link")
     parser.add_argument("--reach", type=float, default=300.0, help="reach of a patch's input nets")
     parser.add_argument("--hold", nargs="*", default=["test_mode=0"])
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains", required=True, help="chain lengths, in the log form of the stitch stage")
+    parser.add_argument("--order", required=True, help="flops of each chain in shift order")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -582,6 +583,9 @@ def main():
         for index, members in sorted(order.items()):
             clock = design.clock_root(design.pin(members[0], "CLK"))
             log.write(f"stitch: chain {index} on {clock}, {len(members)} flops\n")
+    with open(arguments.order, "w") as listing:
+        for index, members in sorted(order.items()):
+            listing.write(f"chain {index}: {' '.join(members)}\n")
     print("\n".join(planner.log))
 
 
