@@ -15,8 +15,12 @@ CHECK_LAYOUT     := $(BUILD)/base/layout
 FINAL_CHECK_ARGS := --leaf-limit $(MAX_FANOUT)
 IMAGE_MARKED     := $(LAYOUT)/metal.cells
 
-# u_bg_ram is disabled in shift, so the timed shift runs both clocks in phase
-SCAN_FABRIC_PHASE := 0
+# u_bg_ram is disabled in shift, so the timed shift runs both clocks in
+# phase. Both shifts check that its enable stays low, and the timed one
+# also toggles scan_en around captures of clk_sample alone.
+SCAN_FABRIC_PHASE   := 0
+SCAN_CHECK_ARGS     := +bg_ram_off
+SCAN_SDF_CHECK_ARGS := +enable_edges=8
 
 # Setup slack of the start's register outputs, for the moved scan link
 $(STAMPS)/metal_slack: FORCE
@@ -32,7 +36,7 @@ $(METAL_SLACK): $(STAMPS)/metal_slack
 # new RTL's synthesis
 $(STAMPS)/metal_plan: $(METAL_SLACK) $(SYNTH_NETLIST) FORCE
 	$(call stamp,metal_plan,$(START_FINAL)/$(TOP).v $(START_FINAL)/$(TOP).def $(SYNTH_NETLIST) $(METAL_SLACK) \
-		flow/metal_plan.py flow/eco_plan.py,$(METAL_RELINK) $(METAL_LINK_RADIUS) $(METAL_REACH) $(SLOW_LIBS))
+		flow/metal_plan.py flow/eco_plan.py,$(METAL_RELINK) $(METAL_LINK_RADIUS) $(METAL_REACH) $(METAL_SOLVER) $(SLOW_LIBS))
 
 $(METAL_EDITS): $(STAMPS)/metal_plan
 	@mkdir -p $(LOGS)
@@ -40,6 +44,7 @@ $(METAL_EDITS): $(STAMPS)/metal_plan
 	@$(PYTHON) flow/metal_plan.py --netlist $(START_FINAL)/$(TOP).v --def $(START_FINAL)/$(TOP).def \
 		--reference $(SYNTH_NETLIST) --liberty $(SLOW_LIBS) --slack $(METAL_SLACK) \
 		--relink '$(METAL_RELINK)' --radius $(METAL_LINK_RADIUS) --reach $(METAL_REACH) \
+		--solver "$(METAL_SOLVER)" --proofs $(METAL_DIR)/proofs \
 		--chains $(SCAN_LOG) --order $(SCAN_ORDER) --out $@ --report $(LOGS)/metal_plan.log
 
 # Rewiring, routing of the touched nets, antenna check and timing

@@ -7,8 +7,10 @@ import argparse
 import collections
 import itertools
 import math
+import os
 import random
 import re
+import subprocess
 import sys
 
 from eco_plan import Design, read_places, read_ports, unescape
@@ -52,7 +54,11 @@ def read_liberty(paths):
                         outputs[pin] = function.group(1)
             if outputs:
                 functions[name] = {pin: compile_function(text) for pin, text in outputs.items()}
+                TEXTS[name] = outputs
     return functions, sequential
+
+
+TEXTS = {}
 
 
 def compile_function(text):
@@ -240,8 +246,8 @@ def stimulus_for(batch, fixed):
             return cache[key]
         bus = re.sub(r"\[\d+\]", "", key[1])
         if bus not in choices:
-            choices[bus] = generator.choice((1, 2, 3, 5, -1, -2, -3, -5, 1, -1))
-        level = choices[bus]
+            choices[bus] = generator.choice(LEVELS + (None,) * len(LEVELS))
+        level = choices[bus] or generator.choice(LEVELS)
         value = mask
         for _ in range(abs(level)):
             value &= generator.getrandbits(WIDTH)
@@ -276,10 +282,199 @@ FORMS = [
 ]
 
 PAIR_CANDIDATES = 300
+PROOF_ATTEMPTS  = 40
+WITNESSES       = 16
+
+# Number of random words ANDed for a bit, negative for their complement
+LEVELS = (1, 2, 3, 5, -1, -2, -3, -5, 1, -1)
 
 
 def count(words):
     return sum(bin(word).count("1") for word in words)
+
+
+# ---------------------------------------------------------------------------
+# Proof of a patch
+# ---------------------------------------------------------------------------
+
+# A Liberty function as an SMT-LIB term over the terms of its inputs
+def smt_function(text, inputs):
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def factor():
+        token = take()
+        if token == "!":
+            return f"(not {factor()})"
+        if token == "(":
+            inner = expression()
+            take()
+            return inner
+        if token in ("0", "1"):
+            return "false" if token == "0" else "true"
+        return inputs[token]
+
+    def term():
+        result = factor()
+        while peek() in ("*", "^"):
+            operator = "and" if take() == "*" else "xor"
+            result = f"({operator} {result} {factor()})"
+        return result
+
+    def expression():
+        result = term()
+        while peek() == "+":
+            take()
+            result = f"(or {result} {term()})"
+        return result
+
+    return expression()
+
+
+class Cone:
+    def __init__(self, logic, prefix):
+        self.logic, self.prefix = logic, prefix
+        self.lines, self.done = [], {}
+
+    def net(self, net):
+        net = self.logic.resolve(net)
+        if net in self.done:
+            return self.done[net]
+        if net in ("1'b0", "1'h0"):
+            return "false"
+        if net in ("1'b1", "1'h1"):
+            return "true"
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.done:
+                stack.pop()
+                continue
+            source = self.logic.driver.get(current)
+            if source is None or self.logic.instances[source[0]][0] not in TEXTS:
+                self.done[current] = self.cut(current, source)
+                stack.pop()
+                continue
+            inst, pin = source
+            master, pins = self.logic.instances[inst]
+            waiting = [self.logic.resolve(other) for name, other in pins.items()
+                       if name not in TEXTS[master] and self.logic.resolve(other) not in self.done
+                       and self.logic.resolve(other) not in ("1'b0", "1'b1", "1'h0", "1'h1")]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            inputs = {name: self.net(other) for name, other in pins.items() if name not in TEXTS[master]}
+            symbol = "|" + self.prefix + current.replace("|", "_") + "|"
+            self.lines.append(f"(define-fun {symbol} () Bool {smt_function(TEXTS[master][pin], inputs)})")
+            self.done[current] = symbol
+            stack.pop()
+        return self.done[net]
+
+    def cut(self, net, source):
+        if source is None:
+            key = ("port", net) if net in self.logic.ports else ("net", net)
+        else:
+            inst, pin = source
+            master = self.logic.instances[inst][0]
+            if master.startswith("RM_"):
+                key = ("macro", inst.replace("\\", ""), pin)
+            else:
+                key = ("register", self.logic.register(inst))
+                if pin == "Q_N":
+                    return f"(not {cut_symbol(key)})"
+        return cut_symbol(key)
+
+
+CUTS = set()
+SYMBOLS = {}
+
+
+def cut_symbol(key):
+    symbol = "|cut " + " ".join(str(part) for part in key).replace("|", "_") + "|"
+    CUTS.add(symbol)
+    SYMBOLS[symbol] = key
+    return symbol
+
+
+PATCHED = {
+    "or2": "(or {o} {a})", "and2": "(and {o} {a})",
+    "or2 inv": "(or {o} (not {a}))", "and2 inv": "(and {o} (not {a}))",
+    "or2 and2": "(or {o} (and {a} {b}))", "or2 nor2": "(or {o} (not (or {a} {b})))",
+    "and2 or2": "(and {o} (or {a} {b}))", "and2 nand2": "(and {o} (not (and {a} {b})))",
+    "or2 and2 inv": "(or {o} (and {a} (not {b})))", "and2 or2 inv": "(and {o} (or {a} (not {b})))",
+}
+
+
+# Whether the pin, patched or not, can differ from the new RTL's function
+# with the held ports at their values. A difference comes back as the cut
+# points' values, which the next batch of vectors is built around.
+def query(routed, reference, target, found, fixed, folder, solver, seed=0):
+    CUTS.clear()
+    old_cone, new_cone = Cone(routed, "r "), Cone(reference, "f ")
+    old = old_cone.net(target["net"])
+    if found:
+        form, _, nets, _ = found
+        terms = [old_cone.net(net) for net in nets]
+        patched = PATCHED[form].format(o=old, a=terms[0], b=terms[-1])
+        if target["invert"]:
+            patched = f"(not {patched})"
+    else:
+        patched = f"(not {old})" if target["invert"] else old
+    wanted = new_cone.net(target["reference"])
+    held = [f"(assert {'' if value else '(not '}{cut_symbol(key)}{'' if value else ')'})" for key, value in fixed.items()]
+    text = "\n".join([f"(set-option :smt.random_seed {seed})", "(set-logic QF_UF)"]
+                     + [f"(declare-const {symbol} Bool)" for symbol in sorted(CUTS)]
+                     + old_cone.lines + new_cone.lines + held
+                     + [f"(assert (not (= {patched} {wanted})))", "(check-sat)", "(get-model)"]) + "\n"
+    path = f"{folder}/query_{len(os.listdir(folder))}.smt2"
+    with open(path, "w") as out:
+        out.write(text)
+    answer = subprocess.run(solver + [path], capture_output=True, text=True, timeout=600).stdout
+    verdict = answer.split()[0] if answer.split() else None
+    if verdict not in ("sat", "unsat"):
+        fail(f"the solver gave no answer on {path}")
+    model = {SYMBOLS[symbol]: value == "true" for symbol, value in
+             re.findall(r"\(define-fun (\|cut [^|]*\|) \(\) Bool\s+(true|false)\)", answer) if symbol in SYMBOLS}
+    return verdict == "unsat", model, path
+
+
+# Vectors around the solver's answers: a quarter exact, the rest with a
+# few of the answer's inputs flipped. Other inputs are random.
+def witness_stimulus(models, fixed, batch):
+    generator = random.Random(SEED * 7000 + batch)
+    mask = (1 << WIDTH) - 1
+    cache = {}
+
+    def bits(key):
+        if key in cache:
+            return cache[key]
+        if key in fixed:
+            cache[key] = mask if fixed[key] else 0
+            return cache[key]
+        if not any(key in model for model in models):
+            cache[key] = generator.getrandbits(WIDTH)
+            return cache[key]
+        word = 0
+        for position in range(WIDTH):
+            model = models[position % len(models)]
+            if key in model:
+                value = model[key]
+                if position >= WIDTH // 4 and generator.random() < 1 / 16:
+                    value = not value
+            else:
+                value = generator.random() < 0.5
+            word |= int(value) << position
+        cache[key] = word
+        return word
+    return bits, mask
 
 
 class Planner:
@@ -356,7 +551,7 @@ def find_patch(planner, target):
         if "b" not in inputs:
             for span, net, values in candidates:
                 if fits(function, values, values):
-                    return form, cells, [net], span
+                    yield form, cells, [net], span
             continue
         first_pool = {"or2 and2": (need, True), "or2 nor2": (need, False), "and2 or2": (kill, False),
                       "and2 nand2": (kill, True), "or2 and2 inv": (need, True), "and2 or2 inv": (kill, False)}[form]
@@ -365,8 +560,7 @@ def find_patch(planner, target):
         for span_a, net_a, a in firsts:
             for span_b, net_b, b in seconds:
                 if net_a != net_b and fits(function, a, b):
-                    return form, cells, [net_a, net_b], max(span_a, span_b)
-    return None
+                    yield form, cells, [net_a, net_b], max(span_a, span_b)
 
 
 def apply_patch(planner, target, found, label):
@@ -474,11 +668,17 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["test_mode=0"])
     parser.add_argument("--chains", required=True, help="chain lengths, in the log form of the stitch stage")
     parser.add_argument("--order", required=True, help="flops of each chain in shift order")
+    parser.add_argument("--solver", required=True, help="SMT-LIB solver command")
+    parser.add_argument("--proofs", required=True, help="folder for the proof files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     functions, sequential = read_liberty(arguments.liberty)
+    solver = arguments.solver.split()
+    os.makedirs(arguments.proofs, exist_ok=True)
+    for old_proof in os.listdir(arguments.proofs):
+        os.remove(os.path.join(arguments.proofs, old_proof))
     routed = Logic(arguments.netlist, functions, sequential)
     reference = Logic(arguments.reference, functions, sequential)
     matched, total = match_registers(routed, reference)
@@ -532,6 +732,7 @@ def main():
         # The pin itself, or the input of an inverter or buffer that drives
         # it alone, whichever takes fewer spare cells
         levels = [(inst, pin, routed.instances[inst][1][pin], record["old"], record["new"])]
+        inverting = False
         source = routed.driver.get(levels[0][2])
         if source and len(routed.loads.get(levels[0][2], [])) == 1 and re.match(r"sg13g2_(inv|buf)_", routed.instances[source[0]][0]):
             inverting = routed.instances[source[0]][0].startswith("sg13g2_inv")
@@ -547,12 +748,46 @@ def main():
                       and planner.where(net) is not None and distance(planner.where(net), site) <= arguments.reach]
             target = {"inst": level_inst, "pin": level_pin, "net": old, "site": site,
                       "old": old_values, "new": new_values, "masks": masks,
+                      "reference": reference_points[point], "invert": depth > 0 and inverting,
                       "nets": {net: [value(net) for value in simulations] for net in nearby}}
-            found = find_patch(planner, target)
-            if found:
-                choices.append((len(found[1]), depth, target, found))
+            # Batches around the solver's answers where the pin differs,
+            # then around each counterexample to a rejected patch
+            def add_batch(models):
+                stimulus, mask = witness_stimulus(models, fixed, len(target["masks"]))
+                routed_value = routed.simulate(stimulus, mask)
+                reference_value = reference.simulate(stimulus, mask)
+                wanted = reference_value(target["reference"])
+                target["old"].append(routed_value(target["net"]))
+                target["new"].append(~wanted & mask if target["invert"] else wanted)
+                target["masks"].append(mask)
+                for net, values in target["nets"].items():
+                    values.append(routed_value(net))
+
+            target["old"], target["new"], target["masks"] = list(old_values), list(new_values), list(masks)
+            models = []
+            for seed in range(WITNESSES):
+                same, model, _ = query(routed, reference, target, None, fixed, arguments.proofs, solver, seed)
+                if same:
+                    fail(f"{label}: {level_inst}/{level_pin} differs on the batches but not in the solver")
+                models.append(model)
+            add_batch(models)
+            rejected = set()
+            for attempt in range(PROOF_ATTEMPTS):
+                found = next((candidate for candidate in find_patch(planner, target)
+                              if (candidate[0], tuple(candidate[2])) not in rejected), None)
+                if found is None:
+                    break
+                proven, model, path = query(routed, reference, target, found, fixed, arguments.proofs, solver)
+                if proven:
+                    planner.log.append(f"metal plan: {label}: {found[0]} of {', '.join(found[2])} proven "
+                                       f"after {attempt} rejected")
+                    choices.append((len(found[1]), depth, target, found))
+                    break
+                rejected.add((found[0], tuple(found[2])))
+                add_batch([model])
         if not choices:
-            fail(f"{label}: no form of the free spare cells makes the new function of {inst}/{pin}")
+            print("\n".join(planner.log))
+            fail(f"{label}: no proven form of the free spare cells makes the new function of {inst}/{pin}")
         _, _, target, found = min(choices, key=lambda choice: choice[:2])
         apply_patch(planner, target, found, label)
 

@@ -190,6 +190,9 @@ METAL_RELINK      := u_windfit.u_los.u_multiplier.save_sum[2]
 METAL_LINK_RADIUS := 150
 METAL_REACH       := 300
 
+# Each patch is proven equal to the new RTL's function before it is taken
+METAL_SOLVER      := z3 -smt2
+
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------

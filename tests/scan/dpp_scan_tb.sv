@@ -12,6 +12,7 @@ module dpp_scan_tb;
   localparam int  CHAINS = 8;
   localparam real PERIOD = 40.0;
   localparam int  EXTRA  = 256;
+  localparam int  SHIFTS = 4;
 
   // =========================================================================
   // Design
@@ -19,6 +20,7 @@ module dpp_scan_tb;
 
   logic       clk_sample = 1'b0;
   logic       clk_fabric = 1'b0;
+  logic       scan_en = 1'b1;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
@@ -49,7 +51,7 @@ module dpp_scan_tb;
     .res_data        (),
     .res_ready       (1'b0),
     .irq             (),
-    .scan_en         (1'b1),
+    .scan_en         (scan_en),
     .test_mode       (1'b1),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
@@ -61,15 +63,58 @@ module dpp_scan_tb;
 
   // clk_fabric lags clk_sample by +fabric_phase=NS, none by default
   real fabric_phase;
+  bit  fabric_level = 1'b0;
+  bit  fabric_held  = 1'b0;
+  int  enable_edges;
 
   always #(PERIOD / 2) clk_sample = ~clk_sample;
 
+  // A held clk_fabric drops its rising edges but keeps its phase. The
+  // captures need both clocks in phase, so +enable_edges=N is read here.
   initial begin
     if (!$value$plusargs("fabric_phase=%f", fabric_phase)) begin
       fabric_phase = 0.0;
     end
+    if (!$value$plusargs("enable_edges=%d", enable_edges)) begin
+      enable_edges = 0;
+    end
+    if (enable_edges > 0 && fabric_phase != 0.0) begin
+      $fatal(1, "scan: enable edges need clk_fabric in phase with clk_sample");
+    end
     #(fabric_phase);
-    forever #(PERIOD / 2) clk_fabric = ~clk_fabric;
+    forever begin
+      #(PERIOD / 2);
+      fabric_level = ~fabric_level;
+      clk_fabric = fabric_level && !fabric_held;
+    end
+  end
+
+  // =========================================================================
+  // Background SRAM in shift
+  // =========================================================================
+
+  bit      check_bg_ram  = $test$plusargs("bg_ram_off");
+  int      bg_ram_edges  = 0;
+  int      bg_ram_errors = 0;
+  realtime shift_since   = 0.0;
+
+  always @(posedge scan_en) begin
+    shift_since = $realtime;
+  end
+
+  // A_MEN follows scan_en through a deep buffer tree, so the first rising
+  // edge after scan_en returns to 1 is not checked.
+  always @(posedge clk_sample) begin
+    if (check_bg_ram && scan_en === 1'b1 && $realtime - shift_since >= PERIOD) begin
+      bg_ram_edges++;
+      if (dut.\u_bg_ram.u_macro .A_MEN !== 1'b0) begin
+        if (bg_ram_errors < 4) begin
+          $display("scan: u_bg_ram A_MEN is %b in shift at %0.1f ns", dut.\u_bg_ram.u_macro .A_MEN,
+                   $realtime);
+        end
+        bg_ram_errors++;
+      end
+    end
   end
 
   // =========================================================================
@@ -105,6 +150,38 @@ module dpp_scan_tb;
         end
         scan_in[chain] = pattern[chain][cycle];
       end
+    end
+  endtask
+
+  // =========================================================================
+  // Captures
+  // =========================================================================
+
+  int enable_rises = 0;
+  int enable_falls = 0;
+
+  // scan_en and the fabric hold change on the falling edge of clk_sample.
+  // In phase, clk_fabric falls there too, so the hold cannot cut an edge.
+  // A_MEN is sampled a quarter period after scan_en falls and again just
+  // before it rises, to count the captures that move A_MEN on both edges.
+  task automatic capture();
+    @(negedge clk_sample);
+    scan_en = 1'b0;
+    fabric_held = 1'b1;
+    #(PERIOD / 4);
+    if (dut.\u_bg_ram.u_macro .A_MEN === 1'b1) begin
+      enable_rises++;
+    end
+
+    @(negedge clk_sample);
+    if (dut.\u_bg_ram.u_macro .A_MEN === 1'b1) begin
+      enable_falls++;
+    end
+    scan_en = 1'b1;
+    fabric_held = 1'b0;
+    repeat (SHIFTS) begin
+      @(negedge clk_sample);
+      scan_in = 8'($urandom);
     end
   endtask
 
@@ -149,6 +226,23 @@ module dpp_scan_tb;
                cycles - length[chain], errors[chain]);
       if (errors[chain] != 0) begin
         $error("scan: chain %0d does not shift", chain);
+      end
+    end
+
+    // Captures after the compared shift
+    for (int edge_pair = 0; edge_pair < enable_edges; edge_pair++) begin
+      capture();
+    end
+    if (enable_edges > 0) begin
+      $display("scan: %0d captures on clk_sample alone, u_bg_ram A_MEN raised by %0d, lowered by %0d",
+               enable_edges, enable_rises, enable_falls);
+    end
+
+    if (check_bg_ram) begin
+      $display("scan: u_bg_ram A_MEN checked at %0d clk_sample edges in shift, %0d high", bg_ram_edges,
+               bg_ram_errors);
+      if (bg_ram_errors != 0 || bg_ram_edges == 0) begin
+        $error("scan: u_bg_ram is not disabled in shift");
       end
     end
     $display("scan: done");
