@@ -72,9 +72,9 @@ define scan_sim_command
 	@echo "scan-sim: $(words $(SCAN_LENGTHS)) chains"
 	@cd $(SCAN_SIM_DIR) && $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
 		--top dpp_scan_tb $(SIM_MODELS) $(abspath $(FINAL)/$(TOP).v) $(abspath tests/scan/dpp_scan_tb.sv) \
-		$(SCAN_LENGTHS) $(SCAN_CLOCKS) > sim.log 2>&1 \
+		$(SCAN_LENGTHS) $(SCAN_CLOCKS) $(SCAN_CHECK_ARGS) > sim.log 2>&1 \
 		|| { tail -20 sim.log; exit 1; }
-	@grep "^scan: chain" $(SCAN_SIM_DIR)/sim.log
+	@grep "^scan: " $(SCAN_SIM_DIR)/sim.log
 endef
 
 # The same shift on the delays of each corner's SDF. A run that hangs is
@@ -89,7 +89,7 @@ define scan_sim_sdf_command
 			-sdf dpp_scan_tb.dut=$(TOP).sdf -sdf_port_wires +neg_tchk -tchk_xgen -tchk_report violations.tsv \
 			$(SIM_MODELS) $(abspath $(FINAL)/$(TOP).v tests/scan/dpp_scan_tb.sv) $(SCAN_SDF_ARGS) > sim.log 2>&1); \
 		echo $$? > $(FLOW_BUILD)/scan_sim_$(corner)/exit_code; \
-		grep "^scan: chain" $(FLOW_BUILD)/scan_sim_$(corner)/sim.log; \
+		grep "^scan: " $(FLOW_BUILD)/scan_sim_$(corner)/sim.log; \
 		$(PYTHON) tools/check_sdf_run.py --folder $(FLOW_BUILD)/scan_sim_$(corner) \
 			--name "scan-sim-sdf $(corner)" || status=1;) \
 	exit $$status
