@@ -563,6 +563,16 @@ def find_patch(planner, target):
                     yield form, cells, [net_a, net_b], max(span_a, span_b)
 
 
+# Extra wire of a patch: from the driver's place to the nearest free spare
+# of the patch's last cell, and on to the load, against the direct way
+def detour(planner, target, found):
+    master = found[1][-1][0]
+    spares = [name for name in planner.free if planner.routed.instances[name][0] == master]
+    site, load = target["site"], target["load"]
+    spare = min(spares, key=lambda name: distance(planner.places[name], site))
+    return distance(site, planner.places[spare]) + distance(planner.places[spare], load) - distance(site, load)
+
+
 def apply_patch(planner, target, found, label):
     inst, pin, old, site = target["inst"], target["pin"], target["net"], target["site"]
     form, cells, nets, span = found
@@ -731,16 +741,25 @@ def main():
 
         # The pin itself, or the input of an inverter or buffer that drives
         # it alone, whichever takes fewer spare cells
-        levels = [(inst, pin, routed.instances[inst][1][pin], record["old"], record["new"])]
-        inverting = False
-        source = routed.driver.get(levels[0][2])
-        if source and len(routed.loads.get(levels[0][2], [])) == 1 and re.match(r"sg13g2_(inv|buf)_", routed.instances[source[0]][0]):
-            inverting = routed.instances[source[0]][0].startswith("sg13g2_inv")
+        # The pin itself, or the input of each inverter or buffer up the
+        # chain that drives it alone. Each level knows the place of the load
+        # that its patch must reach and whether its function is inverted.
+        load_place = planner.places.get(inst) if kind != "macro" else None
+        net = routed.instances[inst][1][pin]
+        levels = [(inst, pin, net, record["old"], record["new"], False, load_place or planner.where(net))]
+        while True:
+            level_inst, _, net, _, _, inverted, _ = levels[-1]
+            source = routed.driver.get(net)
+            if not source or len(routed.loads.get(net, [])) != 1 or \
+                    not re.match(r"sg13g2_(inv|buf)_", routed.instances[source[0]][0]):
+                break
+            inverted ^= routed.instances[source[0]][0].startswith("sg13g2_inv")
             before = routed.instances[source[0]][1]["A"]
             levels.append((source[0], "A", before, [value(before) for value in simulations],
-                           [~word & mask if inverting else word for word, mask in zip(record["new"], masks)]))
+                           [~word & mask if inverted else word for word, mask in zip(record["new"], masks)],
+                           inverted, planner.places[source[0]]))
         choices = []
-        for depth, (level_inst, level_pin, old, old_values, new_values) in enumerate(levels):
+        for depth, (level_inst, level_pin, old, old_values, new_values, inverted, load_place) in enumerate(levels):
             site = planner.where(old) or planner.places[level_inst]
             nearby = [net for net in nets
                       if not net.startswith("clknet") and not net.startswith("scan_in") and net != old
@@ -748,7 +767,7 @@ def main():
                       and planner.where(net) is not None and distance(planner.where(net), site) <= arguments.reach]
             target = {"inst": level_inst, "pin": level_pin, "net": old, "site": site,
                       "old": old_values, "new": new_values, "masks": masks,
-                      "reference": reference_points[point], "invert": depth > 0 and inverting,
+                      "reference": reference_points[point], "invert": inverted, "load": load_place,
                       "nets": {net: [value(net) for value in simulations] for net in nearby}}
             # Batches around the solver's answers where the pin differs,
             # then around each counterexample to a rejected patch
@@ -781,14 +800,16 @@ def main():
                 if proven:
                     planner.log.append(f"metal plan: {label}: {found[0]} of {', '.join(found[2])} proven "
                                        f"after {attempt} rejected")
-                    choices.append((len(found[1]), depth, target, found))
+                    choices.append((len(found[1]), detour(planner, target, found), depth, target, found))
                     break
                 rejected.add((found[0], tuple(found[2])))
                 add_batch([model])
         if not choices:
             print("\n".join(planner.log))
             fail(f"{label}: no proven form of the free spare cells makes the new function of {inst}/{pin}")
-        _, _, target, found = min(choices, key=lambda choice: choice[:2])
+        _, _, _, target, found = min(choices, key=lambda choice: choice[:3])
+        planner.log.append(f"metal plan: {label}: patch at {target['inst']}/{target['pin']}, "
+                           f"{len(levels)} levels tried")
         apply_patch(planner, target, found, label)
 
     # Scan link
