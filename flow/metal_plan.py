@@ -625,9 +625,16 @@ def relink(planner, design, net, slacks, radius):
     site = planner.places[spare]
     leaf = routed.instances[spare][1]["CLK"]
     clock = design.clock_root(leaf)
+    # Chains of the clock stay within one flop of each other in length, as
+    # the stitch stage leaves them
+    lengths = {index: len(chain_members) - (index == chain[0]) for index, chain_members in order.items()
+               if design.clock_root(design.pin(chain_members[0], "CLK")) == clock}
     options = []
     for index, chain_members in order.items():
-        if design.clock_root(design.pin(chain_members[0], "CLK")) != clock:
+        if index not in lengths:
+            continue
+        after_move = {**lengths, index: lengths[index] + 1}
+        if max(after_move.values()) - min(after_move.values()) > 1:
             continue
         for first, second in zip(chain_members, chain_members[1:]):
             if {first, second} & {spare, before, after}:
@@ -641,7 +648,8 @@ def relink(planner, design, net, slacks, radius):
             same = (routed.instances[first][1]["CLK"] == leaf) + (routed.instances[second][1]["CLK"] == leaf)
             options.append((-same, span, len(chain_members) - (index == chain[0]), first, second, slack, index))
     if not options:
-        fail(f"relink: no link within {radius} um of {spare} on a chain of {clock} has {LINK_SLACK_NS} ns of slack")
+        fail(f"relink: no link within {radius} um of {spare} on a chain of {clock} that keeps the chains "
+             f"balanced has {LINK_SLACK_NS} ns of slack")
     options.sort()
     _, span, _, first, second, slack, new_chain = options[0]
     link = routed.instances[first][1]["Q"]

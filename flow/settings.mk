@@ -183,11 +183,12 @@ ECO_HOLD_MARGIN  := 0.1
 # Revision C
 # ---------------------------------------------------------------------------
 
-# The spare flop on this scan data net moves to another link of its chain,
-# within this distance of the spare. A patch takes existing nets within
-# the reach of the pin that it serves.
+# The spare flop on this scan data net moves to another link of a chain of
+# its clock that keeps the chains balanced, whose two flops lie within this
+# distance of the spare together. A patch takes existing nets within the
+# reach of the pin that it serves.
 METAL_RELINK      := u_windfit.u_los.u_multiplier.save_sum[2]
-METAL_LINK_RADIUS := 150
+METAL_LINK_RADIUS := 1000
 METAL_REACH       := 300
 
 # Each patch is proven equal to the new RTL's function before it is taken
