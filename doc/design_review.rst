@@ -203,3 +203,97 @@ below, and none of them needs a change of the RTL.
 |       | changed revision adds bits 127:120 of    |          | 127:120.                             |                    |
 |       | hold and cfg_word_out.                   |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
+
+3 Revision C
+============
+
+The plan of revision C (Porirua-DPP Specification, section 12.5) was
+reviewed against the requirements, the specification, the interface and the
+routed changed revision before its scripts were written. Cases were worked
+for ``ID`` reads during and right after each reset, the reset and scan state
+of the spare flops, the moved scan link's hold at the fast corner, and
+``scan_en`` on a functional path at both of its edges. The faults found are
+listed below. Run R9 is the build of revision C that
+``runs/r9_revision_c.rst`` records.
+
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| id    | failing case                             | severity | fix                                  | test or run        |
++=======+==========================================+==========+======================================+====================+
+| C-1   | Both modes hold ``scan_en`` by case      | serious  | The metal stage times the path from  | metal stage report |
+|       | analysis, so the new path from           |          | ``scan_en`` to the SRAM enable from  | (R9); scan-sim-sdf |
+|       | ``scan_en`` to the enable of             |          | the port, and the integration notes  | with               |
+|       | ``u_bg_ram`` is timed in neither, and    |          | give the settling time. The timed    | +enable_edges=8 at |
+|       | the scan bench never moves ``scan_en``.  |          | shift toggles ``scan_en`` around     | slow and fast (R9) |
+|       |                                          |          | eight captures of ``clk_sample``     |                    |
+|       |                                          |          | alone.                               |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-2   | Equivalence holds ``scan_en`` at 0, so a | serious  | The plan proves every patch over a   | +bg_ram_off fails  |
+|       | gate input tied low or joined to a net   |          | free ``scan_en``, and both shifts    | on the changed     |
+|       | that is only 0 in functional mode would  |          | check the SRAM enable low at every   | revision (1,145 of |
+|       | still pass.                              |          | ``clk_sample`` edge in shift.        | 2,243 edges high); |
+|       |                                          |          |                                      | scan-sim (R9)      |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-3   | A partial address decode for ``ID`` bit  | serious  | The term goes to the D pin of        | the plan's proof;  |
+|       | 1 aliases (0x080 to 0x380 would read 2), |          | ``ahb_hrdata[1]`` and is proven      | equiv (R9);        |
+|       | and a term without the load condition    |          | equal to the new RTL's function.     | id_read checks of  |
+|       | sets bit 1 in idle cycles. A first plan  |          | The first plan was caught by the     | the ahb run        |
+|       | checked by random vectors alone took     |          | gate-level workload run (the first   |                    |
+|       | such a term, true with the address at    |          | read of ``VEL_SCALE`` returned bit 1 |                    |
+|       | 0x400 in idle cycles.                    |          | set).                                |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-4   | Nets named by the tools change on a      | moderate | The plan finds every net by its      | the plan of the    |
+|       | rebuild, so names taken from one build   |          | function, by simulation and proof,   | clean-checkout run |
+|       | can point elsewhere in the next.         |          | and the stage stops if none fits.    | (R11)              |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-5   | The bench fails any ``ID`` whose low     | moderate | The revision-C patch sets the        | metal-bench, every |
+|       | byte is not 0x01.                        |          | expected code to 0x03, and the base  | run passes; a copy |
+|       |                                          |          | and changed revisions keep 0x01.     | with code 0x01     |
+|       |                                          |          |                                      | fails every run    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-6   | No link of chain 3 lies within 274 um of | moderate | The link is judged by the slack of   | plan log (R9):     |
+|       | the spare, and its output also feeds the |          | its driving net, and must keep the   | 5.3 ns of slack;   |
+|       | classifier loop. A first plan moved the  |          | chains of a clock within one flop of | final-check chain  |
+|       | spare to chain 1, 34 um away, and the    |          | each other. The spare joins chain 3  | balance passes;    |
+|       | release run's floorplan check then       |          | from ``norm_ht_level[0]`` to         | loop and           |
+|       | failed chain balance (993 against 995).  |          | ``save_carry[0]``, 805 um of links,  | multiplier paths   |
+|       |                                          |          | and its output reaches as far as     | in the R9 record   |
+|       |                                          |          | before.                              |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-7   | No cell may be added, so a hold miss on  | moderate | Sign-off times every link in shift,  | hold at fast in    |
+|       | a moved link can only be mended by       |          | and the plan would have to take      | both modes (R9):   |
+|       | another route or another link.           |          | another link. The three moved links  | +0.187, +0.252 and |
+|       |                                          |          | meet hold with room.                 | +0.270 ns          |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-8   | The shift simulation compares lengths    | moderate | The plan writes each chain's order,  | chain-order fails  |
+|       | only, so a wrong order or chain log      |          | and the chain-order check traces the | on the changed     |
+|       | passes.                                  |          | final netlist against it.            | revision's netlist |
+|       |                                          |          |                                      | (chain 3); passes  |
+|       |                                          |          |                                      | in R9              |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-9   | ``u_win_ram`` takes its write port from  | moderate | No spare lies within reach of it, so | scan-sim-sdf in    |
+|       | ``clk_fabric`` registers too and stays   |          | it stays ungated. The in-phase timed | phase at slow and  |
+|       | ungated.                                 |          | shift shows whether it meets hold.   | fast (R9)          |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-10  | A spare AND2 driving the SRAM pin drives | moderate | The plan also tries the input of     | electrical, 19 of  |
+|       | about 550 um of wire. An OR2 ahead of    |          | each inverter or buffer that alone   | 19 items passed    |
+|       | the existing inverter would keep the     |          | drives the pin, and takes the proven | (R9); A_MEN setup  |
+|       | strong driver. A first plan took the     |          | patch with the least extra wire. The | +3.31 ns           |
+|       | AND2 at the pin, and sign-off failed its |          | AND2 now feeds the first inverter of |                    |
+|       | slew (0.725 ns against 0.595 ns).        |          | the chain, 202 um from its driver.   |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-11  | The meaning of ``ID`` bits 7:0 is not    | minor    | A revision code compared for         | document           |
+|       | defined, and bit 1 cannot mean "has      |          | equality, with a table of values per |                    |
+|       | ``HT_LEVEL``".                           |          | revision (Interface section 3).      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-12  | No ``ID`` read during a fabric reset or  | minor    | The id_read checks read during       | ahb run with       |
+|       | in the first cycle after each reset.     |          | ``rst_fabric_n`` low and in the      | +id_read (passes)  |
+|       |                                          |          | first cycle after each release.      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-13  | Capture cycles can still write           | minor    | The integration notes ask for both   | document           |
+|       | ``u_bg_ram``, and its unknown words      |          | tables to be loaded again after a    |                    |
+|       | reach the registers that capture its     |          | scan test.                           |                    |
+|       | output.                                  |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| C-14  | The crossing check may see ``scan_en``   | minor    | None needed if the check applies the | crossings (R9)     |
+|       | reach an SRAM pin of ``clk_sample``.     |          | functional case analysis.            |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+

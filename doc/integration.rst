@@ -118,9 +118,47 @@ free. Signal routing inside the block uses Metal2 to Metal5.
 
 The block contains filler cells only (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``). It has no metal fill on any layer and no decap cells,
-because the kit's decap cells break Metal1 spacing (M1.b). The block's DRC
-run does not check density. Metal fill and the density checks are left to
-the chip and must be run on the merged GDS with the block in place.
+because the kit's decap cells break Metal1 spacing (M1.b). Metal fill is
+left to the chip, which must run the kit's density rules on the merged GDS
+with the block in place.
+
+Run R8 ran those rules on the block alone, on the final GDS of the base and
+changed revisions (``make density``). Every marker is of a minimum density,
+which fill can raise, and no rule of maximum density or of any other kind
+failed. The chip's fill over the block must therefore meet the rules below.
+The block's own densities are given for the base revision, and the changed
+revision's differ by at most 0.2 points.
+
++--------------------+------------------------------------------+----------------+-----------------------------+
+| rule               | requirement                              | block alone    | markers                     |
++====================+==========================================+================+=============================+
+| AFil.g             | Activ, global, at least 35%              | 33.3%          | whole die                   |
++--------------------+------------------------------------------+----------------+-----------------------------+
+| M1.j               | Metal1, global, at least 35%             | 25.7%          | whole die                   |
++--------------------+------------------------------------------+----------------+-----------------------------+
+| M2.j to M5.j       | Metal2 to Metal5, global, at least 35%   | 12.8%, 15.5%,  | whole die, each layer       |
+|                    |                                          | 12.3%, 10.6%   |                             |
++--------------------+------------------------------------------+----------------+-----------------------------+
+| M1Fil.h            | Metal1 with fill, at least 25% in every  | 22.0% to 24.8% | 4 of 15 windows, the three  |
+|                    | window of 800 x 800 um                   | in those       | western ones and the        |
+|                    |                                          | windows        | north-eastern one           |
++--------------------+------------------------------------------+----------------+-----------------------------+
+| M2Fil.h to M5Fil.h | Metal2 to Metal5 with fill, at least 25% | lowest 6.0%,   | all 15 windows, each layer  |
+|                    | in every window of 800 x 800 um          | 7.4%, 4.0%,    |                             |
+|                    |                                          | 3.2%           |                             |
++--------------------+------------------------------------------+----------------+-----------------------------+
+| TM1.c, TM2.c       | TopMetal1 and TopMetal2, global, at      | 5.6% and 0%    | whole die, each layer       |
+|                    | least 25%                                |                |                             |
++--------------------+------------------------------------------+----------------+-----------------------------+
+
+The windows step by 400 um from the die's lower left corner, the last of
+each row and column ending at the die's edge, so the die holds 15 of them.
+GatPoly (23.1%, at least 15%) meets its rule. TopMetal2 is empty because it
+is left to the chip's grid (section 3.1). The Activ figure is global over
+the chip, and Activ fill cannot enter the standard-cell rows, so the chip
+must reach it with fill outside the block or in the channels beside the
+SRAMs. Each maximum (Activ 55%, Metal1 to Metal5 60%, TopMetal1 and
+TopMetal2 70%) must be kept by the fill.
 
 3.3 Static IR drop and power
 ----------------------------
@@ -176,6 +214,9 @@ SRAMs at -55 C, as the kit provides them.
 +----------------+--------+------------------------------------------+------------------------------------------+
 | ``clk_fabric`` | fast   | 0.517 / 0.029                            | 0.517 / 0.031                            |
 +----------------+--------+------------------------------------------+------------------------------------------+
+
+Revision C has the changed revision's figures at every corner (run R9),
+since it keeps that clock tree.
 
 Note that the port budgets count from the mean arrival, which lies below
 the insertion delay by at most the skew. The constraints in the views
@@ -236,67 +277,124 @@ for the whole shift, as the shift constraints assume. An AND gate with
 ``scan_en`` stands at each end of every chain, so ``scan_out`` reads 0 and
 ``scan_in`` is ignored while ``scan_en`` is 0.
 
-The chain lengths of both revisions are given below, from the stitch log of
-run R6 and the ECO's chain log of run R7.
+The chain lengths of the three revisions are given below, from the stitch
+log of run R6 and the change logs of runs R7 and R9.
 
-+-------+----------------+-------------------------+--------------------------+
-| chain | clock          | base revision, run R6   | changed revision, run R7 |
-+=======+================+=========================+==========================+
-| 0     | ``clk_sample`` | 989                     | 994                      |
-+-------+----------------+-------------------------+--------------------------+
-| 1     | ``clk_sample`` | 989                     | 994                      |
-+-------+----------------+-------------------------+--------------------------+
-| 2     | ``clk_sample`` | 989                     | 994                      |
-+-------+----------------+-------------------------+--------------------------+
-| 3     | ``clk_sample`` | 989                     | 994                      |
-+-------+----------------+-------------------------+--------------------------+
-| 4     | ``clk_sample`` | 989                     | 993                      |
-+-------+----------------+-------------------------+--------------------------+
-| 5     | ``clk_sample`` | 989                     | 993                      |
-+-------+----------------+-------------------------+--------------------------+
-| 6     | ``clk_sample`` | 989                     | 993                      |
-+-------+----------------+-------------------------+--------------------------+
-| 7     | ``clk_fabric`` | 552                     | 568                      |
-+-------+----------------+-------------------------+--------------------------+
-| total |                | 7,475                   | 7,523                    |
-+-------+----------------+-------------------------+--------------------------+
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| chain | clock          | base revision, run R6   | changed revision, run R7 | revision C, run R9      |
++=======+================+=========================+==========================+=========================+
+| 0     | ``clk_sample`` | 989                     | 994                      | 994                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| 1     | ``clk_sample`` | 989                     | 994                      | 994                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| 2     | ``clk_sample`` | 989                     | 994                      | 994                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| 3     | ``clk_sample`` | 989                     | 994                      | 994                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| 4     | ``clk_sample`` | 989                     | 993                      | 993                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| 5     | ``clk_sample`` | 989                     | 993                      | 993                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| 6     | ``clk_sample`` | 989                     | 993                      | 993                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| 7     | ``clk_fabric`` | 552                     | 568                      | 568                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+
+| total |                | 7,475                   | 7,523                    | 7,523                   |
++-------+----------------+-------------------------+--------------------------+-------------------------+
 
 The ECO places each new flop in the shortest chain of its clock, ahead of a
-nearby scan flop, so the order of the chains differs between the revisions.
-Test patterns must be generated from the netlist of the revision under
-test.
+nearby scan flop, and revision C moves one spare flop to another link of
+chain 3, so the order of the chains differs between the revisions. Test patterns
+must be generated from the netlist of the revision under test.
+
+In the base and changed revisions the write data of ``u_bg_ram`` change in
+shift at the edges of ``clk_fabric``, inside the SRAM's hold window when
+both clocks are in phase. The tester must then run ``clk_fabric`` half a
+shift period after ``clk_sample``, as the timed shift of runs R6 and R7
+does, and the SRAM holds unknown words after shift. Revision C holds the
+SRAM's memory enable low while ``scan_en`` is 1, so both clocks may shift in
+phase. In revision C ``scan_en`` reaches that enable through the scan
+enable's buffer tree, 4.04 ns after the port at the slow corner (run
+R9). A tester must change ``scan_en`` at least that long before the next
+rising edge of ``clk_sample``, and the usual practice of changing it at the
+falling edge of a 40 ns shift clock meets this.
+
+Capture cycles load the registers from the block's logic, and can write
+both tables in every revision. The window and background tables must
+therefore be loaded again after a scan test, before the block is started.
 
 7 Revisions
 ===========
 
-Both revisions have the same ports, the same ``ID`` value (0x4450_0801) and
-the same register map. They differ only in the hard-target rule of the
-classifier and the field that sets it, as listed below.
+The three revisions have the same ports and register map. The changed
+revision adds the hard-target rule of the classifier and the field that
+sets it, and revision C makes three corrections in metal on the changed
+revision. They are listed below.
 
-+--------------------------------+------------------------------+-----------------------------------+
-| item                           | base revision                | changed revision                  |
-+================================+==============================+===================================+
-| ``CLASSIFY`` bits 15:8         | read 0, writes ignored       | ``HT_LEVEL``, read-write, reset 0 |
-| (``HT_LEVEL``)                 |                              |                                   |
-+--------------------------------+------------------------------+-----------------------------------+
-| narrow run (width below        | always rejected              | rejected only when its peak byte  |
-| ``MIN_WIDTH``)                 |                              | reaches ``HT_LEVEL``              |
-+--------------------------------+------------------------------+-----------------------------------+
-| configuration word             | 120 bits                     | 128 bits, ``HT_LEVEL`` in 127:120 |
-+--------------------------------+------------------------------+-----------------------------------+
-| flops added                    |                              | 48 (40 new, 8 spare flops used)   |
-+--------------------------------+------------------------------+-----------------------------------+
-| sign-off configuration         | ``dpp-base``                 | ``dpp-eco``                       |
-+--------------------------------+------------------------------+-----------------------------------+
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
+| item                           | base revision            | changed revision            | revision C                  |
++================================+==========================+=============================+=============================+
+| ``ID`` at N = 256              | 0x4450_0801              | 0x4450_0801                 | 0x4450_0803                 |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
+| ``CLASSIFY`` bits 15:8         | read 0, writes ignored   | ``HT_LEVEL``, read-write,   | as the changed revision     |
+| (``HT_LEVEL``)                 |                          | reset 0                     |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
+| narrow run (width below        | always rejected          | rejected only when its peak | as the changed revision     |
+| ``MIN_WIDTH``)                 |                          | byte reaches ``HT_LEVEL``   |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
+| configuration word             | 120 bits                 | 128 bits, ``HT_LEVEL`` in   | as the changed revision     |
+|                                |                          | 127:120                     |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
+| ``u_bg_ram`` in scan shift     | enabled by its logic     | enabled by its logic        | held disabled               |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
+| timed shift                    | ``clk_fabric`` 20 ns     | ``clk_fabric`` 20 ns late   | clocks in phase             |
+|                                | late                     |                             |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
+| cells against the base         |                          | 195 added                   | 195 added, 3 more spares    |
+|                                |                          |                             | wired, same places          |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
+| sign-off configuration         | ``dpp-base``             | ``dpp-eco``                 | ``dpp-metal``               |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+
 
+Bits 7:0 of ``ID`` hold a revision code (Porirua-DPP Interface, section 3).
+Revision C reads 0x03, and the base and changed revisions both read 0x01.
 With ``HT_LEVEL`` at its reset value of 0 the changed revision behaves as
 the base revision, so software that never writes the field sees the base
-rule in both. Software tells the revisions apart by writing a nonzero level
-to ``CLASSIFY`` while the block is stopped (``CTRL.run`` 0 and
-``STATUS.stopped`` 1) and reading it back. Bits 15:8 return the level in
-the changed revision and 0 in the base revision. The field should then be
-written back to the level the application wants. The rule is given in full
-in Porirua-DPP Specification, section 12.
+rule in all three. Software that finds code 0x01 tells the base and changed
+revisions apart by writing a nonzero level to ``CLASSIFY`` while the block is
+stopped (``CTRL.run`` 0 and ``STATUS.stopped`` 1) and reading it back. Bits
+15:8 return the level in the changed revision and 0 in the base revision.
+The field should then be written back to the level the application wants.
+The rule is given in full in Porirua-DPP Specification, section 12.
+
+7.1 Spare cells after revision C
+--------------------------------
+
+A later change in metal only can use the spare cells that remain after
+revision C. They stand in two groups, each on a 12 um grid, with every input
+tied to a tie cell of its own. The spare flops are scan flops with reset,
+clocked on a leaf of their group's clock, and on no chain.
+
++-------------------------+----------------------------+---------------------------------------------+
+| group                   | place (um)                 | spares left                                 |
++=========================+============================+=============================================+
+| classifier              | x 576 to 647, y 540 to 601 | 4 flops on ``clk_sample``, and 3 each of    |
+|                         |                            | NAND2, NOR2, INV, AND2, OR2, XNOR2, A21OI   |
+|                         |                            | and O21AI                                   |
++-------------------------+----------------------------+---------------------------------------------+
+| register file           | x 1075 to 1144,            | 8 flops on ``clk_fabric``, 2 each of NAND2, |
+|                         | y 374 to 435               | NOR2, XNOR2, A21OI and O21AI, 1 INV, 1 OR2  |
++-------------------------+----------------------------+---------------------------------------------+
+
+Such a change can reach the classifier's accept logic and the register
+file, the AHB read data and the register fields, within about 300 um of
+these groups. Revision C's gate on the enable of ``u_bg_ram`` already lies
+202 um from the logic it serves, and costs that path 0.3 ns. A single spare
+cell drives such distances only into a small load, such as the input of an
+existing inverter, or it breaks the slew limit. The FFT, the accumulator,
+the normalizer, the wind fit and the SRAM inputs have no spare cells near
+them, so a fix there would need a change of the base layers. This is listed
+in section 9.
 
 8 Hand-off views
 ================
@@ -363,21 +461,39 @@ The weaknesses below are known from the run records and are left open.
 | The views were not read back into another | A fault in the LEF, Liberty or SDC would first show at the |
 | tool.                                     | chip.                                                      |
 +-------------------------------------------+------------------------------------------------------------+
-| The DRC run does not check density, and   | Density is checked only once the chip has filled the       |
-| the block has no metal fill.              | merged GDS (section 3.2).                                  |
+| The block has no metal fill and fails the | Every marker is a minimum density that the chip's fill     |
+| kit's minimum density rules alone (run    | must meet over the block (section 3.2). The release runs   |
+| R8).                                      | do not check density.                                      |
 +-------------------------------------------+------------------------------------------------------------+
-| With both shift clocks in phase, data of  | The shift constraints leave this crossing untimed, and the |
-| ``clk_fabric`` reaches the write port of  | timed scan shift runs with ``clk_fabric`` half a shift     |
-| ``u_bg_ram`` inside its hold window in    | period late. In phase, the SRAM holds unknown words after  |
-| shift (scan shift with the slow and fast  | shift. No chain passes through an SRAM, so the chains are  |
-| SDF, runs R6 and R7).                     | not affected.                                              |
+| In the base and changed revisions, data   | The shift constraints leave this crossing untimed, and the |
+| of ``clk_fabric`` reaches the write port  | timed scan shift of these revisions runs with              |
+| of ``u_bg_ram`` inside its hold window in | ``clk_fabric`` half a shift period late. In phase, the     |
+| shift with both clocks in phase (runs R6  | SRAM holds unknown words after shift. Revision C disables  |
+| and R7).                                  | the SRAM in shift and shifts in phase (section 6).         |
 +-------------------------------------------+------------------------------------------------------------+
-| The kit's extra DRC rules are not run in  | The release runs R6 and R7 of over 10,000 cells leave them |
-| a release.                                | out, as sign-off does for every release of that size.      |
+| The release runs leave out the kit's      | ``make drc-full`` runs the whole deck on each revision's   |
+| extra DRC rules above 10,000 cells.       | GDS (runs R8 and R11), and every release runs it.          |
 +-------------------------------------------+------------------------------------------------------------+
-| The ECO picks a chain link by distance    | A spare flop's scan input loads ``save_sum[2]`` of the     |
-| and chain length, not by slack.           | wind fit's multiplier, whose path fell from +0.897 ns to   |
-|                                           | +0.568 ns in run R7 and still meets.                       |
+| The changed revision's ECO picks a chain  | Its spare flop on ``save_sum[2]`` of the wind fit's        |
+| link by distance and chain length, not by | multiplier cost that path 0.33 ns in run R7. Revision C    |
+| slack.                                    | moves that link, and the path has +0.712 ns (run R9). Two  |
+|                                           | new flops of the ECO still load ``save_sum[0]`` and        |
+|                                           | ``save_sum[4]``, and the path from ``save_sum[0]`` is now  |
+|                                           | the worst of ``clk_sample``.                               |
++-------------------------------------------+------------------------------------------------------------+
+| ``scan_en`` reaches the enable of         | The shift SDC holds ``scan_en`` at 1, so the timed shift's |
+| ``u_bg_ram`` in revision C, and no        | SDF gives its buffer tree no delay. The metal stage times  |
+| sign-off mode times that path.            | the path from the port (4.04 ns at slow), and section 6    |
+|                                           | gives the tester's rule.                                   |
++-------------------------------------------+------------------------------------------------------------+
+| Spare cells stand only near the           | A metal-only fix elsewhere, in the FFT, the accumulator,   |
+| classifier and the register file          | the normalizer, the wind fit or at the SRAM inputs, would  |
+| (section 7.1).                            | need a change of the base layers.                          |
++-------------------------------------------+------------------------------------------------------------+
+| ``u_win_ram`` is not disabled in shift.   | Its write port is also driven from ``clk_fabric``. The     |
+|                                           | in-phase timed shift of revision C found no violation at   |
+|                                           | it, but only its long wires keep it out of the hold        |
+|                                           | window, and no report gives that margin.                   |
 +-------------------------------------------+------------------------------------------------------------+
 | The equivalence check holds ``scan_en``   | The shift paths are checked by the scan shift simulation   |
 | at 0 and does not judge glitches or       | only, and the crossings by the crossing check.             |

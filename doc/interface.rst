@@ -142,7 +142,8 @@ ignored. Other addresses below 0x400 read 0 and ignore writes, with OKAY.
 +---------------+----------------------+-------------+---------------+--------------------------------------+
 | address       | name                 | access      | reset         | fields                               |
 +===============+======================+=============+===============+======================================+
-| 0x000         | ``ID``               | RO          | 0x4450_0801   | 31:16 0x4450, 15:8 log2 N, 7:0 0x01  |
+| 0x000         | ``ID``               | RO          | 0x4450_0801   | 31:16 0x4450, 15:8 log2 N, 7:0       |
+|               |                      |             |               | revision code                        |
 +---------------+----------------------+-------------+---------------+--------------------------------------+
 | 0x004         | ``CTRL``             | RW          | 0             | 0 run, 1 bg_mode                     |
 +---------------+----------------------+-------------+---------------+--------------------------------------+
@@ -190,8 +191,25 @@ ignored. Other addresses below 0x400 read 0 and ignore writes, with OKAY.
 | 0xFFC         |                      | stopped     |               | 0x804 + 8n (R, 15:0)                 |
 +---------------+----------------------+-------------+---------------+--------------------------------------+
 
-The ``ID`` value is 0x4450_0701 at N = 128. ``HT_LEVEL`` reads 0 and ignores
-writes in the base revision, and is read-write after the functional change.
+Bits 7:0 of ``ID`` hold a revision code, which software compares for
+equality. The table below gives the code and the value at N = 256 of each
+revision. A value at N = 128 has 0x07 in bits 15:8. The reset column of the
+register map gives the base revision.
+
++-------------------------------+---------------+----------------+-------------------------+
+| revision                      | code (7:0)    | ``ID``         | ``HT_LEVEL``            |
++===============================+===============+================+=========================+
+| base                          | 0x01          | 0x4450_0801    | reads 0, writes ignored |
++-------------------------------+---------------+----------------+-------------------------+
+| changed (hard-target level)   | 0x01          | 0x4450_0801    | read-write              |
++-------------------------------+---------------+----------------+-------------------------+
+| C (metal-only change)         | 0x03          | 0x4450_0803    | read-write              |
++-------------------------------+---------------+----------------+-------------------------+
+
+The base and changed revisions share code 0x01, so software tells them apart
+by writing a nonzero ``HT_LEVEL`` while the block is stopped and reading it
+back. ``ID`` reads its value from the first access after ``rst_fabric_n`` is
+released, whatever the state of the sample domain.
 The registers from ``CTRL`` to ``LOS_MAX_FRAMES``, except ``IRQ_ENABLE``,
 are configuration registers, and their meaning is given in Porirua-DPP
 Specification, section 2. A write to a counter clears it whatever the data.

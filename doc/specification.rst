@@ -1162,7 +1162,8 @@ field sees the base behaviour in either revision.
 is read-write with a reset value of 0 and reads back the value written. In the
 base revision it reads 0 and ignores writes. The ``ID`` value is the same in
 both revisions, so software tells them apart by writing a nonzero level while
-the block is stopped and reading it back.
+the block is stopped and reading it back. Revision C (section 12.5) has an
+``ID`` code of its own.
 
 ``HT_LEVEL`` is a configuration setting like ``MIN_WIDTH`` and takes effect in
 the same way. A write is carried to the sample domain with the whole
@@ -1269,6 +1270,69 @@ where one lies within 60 um.
 +--------------------------------+---------------------------------------------+
 | chain lengths afterwards       | chains 0 to 3: 994, 4 to 6: 993, 7: 568     |
 +--------------------------------+---------------------------------------------+
+
+12.5 Revision C
+---------------
+
+Revision C is the changed revision with three corrections made in metal and
+vias only. Every cell, fill and spares included, keeps its master and its
+place, and the change uses spare cells that the base placed. The table
+below lists the corrections.
+
++--------------------------------+----------------------------------------------------------+
+| correction                     | revision C                                               |
++================================+==========================================================+
+| ``ID`` bits 7:0                | revision code 0x03, so ``ID`` reads 0x4450_0803 at       |
+|                                | N = 256 (Porirua-DPP Interface, section 3)               |
++--------------------------------+----------------------------------------------------------+
+| ``u_bg_ram`` in scan shift     | memory enable held low while ``scan_en`` is 1, so the    |
+|                                | SRAM is neither read nor written during shift            |
++--------------------------------+----------------------------------------------------------+
+| scan link of the changed       | the spare flop that took its scan data from              |
+| revision                       | ``save_sum[2]`` of the wind fit's multiplier moves to a  |
+|                                | link whose driving net has slack                         |
++--------------------------------+----------------------------------------------------------+
+
+In shift, the write data of ``u_bg_ram`` come from ``clk_fabric`` registers
+and its clock is ``clk_sample``. With both clocks in phase, the data change
+inside the SRAM's hold window, and the SRAM model's timing checks, which
+apply only while the memory enable is high, mark the stored words unknown.
+The gate ends this, so the timed shift of revision C runs with both clocks
+in phase. In functional mode ``scan_en`` is 0 and the enable is that of the
+changed revision. ``scan_en`` reaches the SRAM through the scan enable's
+buffer tree and must therefore settle before the next ``clk_sample`` edge
+that follows a change (Porirua-DPP Integration Notes, section 6).
+
+The RTL of revision C is a second patch applied after the first. The build
+plans the edits on the routed changed revision: it compares the routed
+netlist with the synthesized RTL of revision C on random input batches,
+finds the pins whose function differs, and builds each new function from
+free spare cells and existing nets. A patch may also go ahead of an
+inverter or buffer that alone drives the pin, and the one with the least
+extra wire is taken. Every patch is proven equal to the new function by an
+SMT solver before it is taken. The plan of the change is given below.
+
++--------------------------------+-------------------------------------------------------------+
+| pin                            | new function and spares                                     |
++================================+=============================================================+
+| ``ahb_hrdata[1]`` register, D  | old D OR (ID decode AND register read), one AND2 and one    |
+|                                | OR2 of the register file, within 65 um                      |
++--------------------------------+-------------------------------------------------------------+
+| ``u_bg_ram`` memory enable     | old enable AND an inverted ``scan_en`` net, one AND2 of the |
+|                                | register file ahead of the enable's two inverters, 202 um   |
+|                                | from the enable's driver, so the inverters still drive the  |
+|                                | SRAM pin                                                    |
++--------------------------------+-------------------------------------------------------------+
+| scan data of the spare flop    | joins the link of chain 3 from ``norm_ht_level[0]`` to the  |
+| ``ht_level[7]``                | wind fit's ``save_carry[0]``, 805 um of links. The base     |
+|                                | link ``save_sum[2]`` to ``save_carry[2]`` closes again      |
++--------------------------------+-------------------------------------------------------------+
+
+A moved link must keep the chains of a clock within one flop of each other
+in length, so the spare stays in chain 3, and every chain keeps the length
+of the changed revision. No link of chains 3 to 6 lies near the spare. The
+one taken starts at a register with 5.3 ns of setup slack, and the spare's
+output reaches about as far as it did to ``save_carry[2]``.
 
 13 Verification figures
 =======================

@@ -24,6 +24,10 @@ R4   8df4621  sign-off       -0.513      --          -0.513  +0.028  0         0
 R5   14e09a2  sign-off       +0.796      --          0.000   +0.048  0         0    1,617,086  60,744  ``r5_signoff.rst``
 R6   235d32f  sign-off       +0.714      +1.053      0.000   +0.112  0         0    1,626,826  61,930  ``r6_signoff.rst``
 R7   235d32f  ECO sign-off   +0.568      +0.560      0.000   +0.108  0         0    1,630,740  62,125  ``r7_eco.rst``
+R8   235d32f  whole DRC      --          --          --      --      --        0    --         --      ``r8_full_drc.rst``
+R9   d52160e  metal change   +0.712      +0.560      0.000   +0.108  0         0    1,630,740  62,125  ``r9_revision_c.rst``
+R10  f4cc4f8  own checks     +0.712      +0.560      0.000   +0.108  0         --   1,630,740  62,125  ``r11_release.rst``
+R11  d52160e  release 1.1    +0.568      +0.560      0.000   +0.108  0         0    --         --      ``r11_release.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
@@ -32,4 +36,7 @@ the macros, including the repair buffers and the scan-enable tree; from R4
 on it also counts the clock tree and spare cells, and leaves out fill.
 From R4 on, WNS is the sign-off run's worst setup slack over both clocks,
 hold the worst hold slack over both modes and corners, and DRC the count of
-the kit's decks.
+the kit's decks. R8 ran the whole deck with the extra rules on the GDS of
+R6 and R7, and R11 on the three GDS files of release 1.1. R10 was the first
+release run of revision C, which failed an own check. R11 gives the worst of
+its three revisions.
