@@ -110,7 +110,7 @@ insertion / skew, ``clk_sample``, slow      1.801 / 0.388 ns  1.801 / 0.388 ns
 insertion / skew, ``clk_fabric``, slow      1.256 / 0.072 ns  1.256 / 0.072 ns
 static IR drop, worst rail                  0.079%            0.079%
 power on the workload                       73.9 mW           73.9 mW
-DRC (release, whole deck), LVS              0, 0, clean       @DRC@
+DRC (release, whole deck), LVS              0, 0, clean       0, 0, clean
 ==========================================  ================  ================
 
 Every TNS is 0. The wind-fit multiplier's path now starts at
@@ -167,6 +167,10 @@ ones with eight captures, and the four-state run on the revision-C RTL and
 netlist. The bench of revision C passed all 16 items, with the identity
 checks of the ahb run. The chain-order check, run on the changed revision's
 netlist against revision C's plan, fails at the moved spare in chain 3.
+The metal stage's own guard, which stops before anything is written if a
+cell has changed master, place or orientation, stopped on a copy of the
+plan that moves one spare flop by 3.8 um (``metal:
+spare_u_fabric_u_registers_00 changed``).
 
 4 Misses on the way
 ===================
@@ -193,6 +197,7 @@ each other.
 The lock check of revision C is not applicable, because its copy has no lock
 to compare with. The limits file of the copy is the base's, and the base run
 compared that file with the lock. The release run leaves out the extra DRC
-rules, which ``make drc-full`` ran on the same GDS (run R11). Density was
+rules, which ``make drc-full`` ran on the same GDS (run R11, 862 rules, no
+marker). Density was
 not checked on revision C. The capture cycles of the scan simulation load
 registers from the block's logic, but their values are not compared.
