@@ -194,6 +194,12 @@ each other.
 5 Not checked
 =============
 
+The rows of revision C in ``runs/signoff.csv`` were written by
+``make record`` on the layout of the first plan (commit acc0ab0), before the
+enable gate and the scan link were moved. R9 met every recorded figure
+within its tolerance (setup 0.56038 against 0.55984 ns, power 73.914 mW
+against 73.915 mW), and the record was not renewed.
+
 The lock check of revision C is not applicable, because its copy has no lock
 to compare with. The limits file of the copy is the base's, and the base run
 compared that file with the lock. The release run leaves out the extra DRC
