@@ -195,7 +195,7 @@ each other.
 =============
 
 The rows of revision C in ``runs/signoff.csv`` were written by
-``make record`` on the layout of the first plan (commit acc0ab0), before the
+``make record`` on the layout of an earlier plan (commit acc0ab0), before the
 enable gate and the scan link were moved. R9 met every recorded figure
 within its tolerance (setup 0.56038 against 0.55984 ns, power 73.914 mW
 against 73.915 mW), and the record was not renewed.
