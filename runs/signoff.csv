@@ -42,12 +42,12 @@ dpp-metal,core_area_um2,2.96284e+06
 dpp-metal,die_area_um2,3.12973e+06
 dpp-metal,excepted_endpoints,1710
 dpp-metal,exceptions,13
-dpp-metal,hold_slack_ns,0.107788
+dpp-metal,hold_slack_ns,0.107794
 dpp-metal,max_delays_ns,6.944
 dpp-metal,period_ns,6.944
-dpp-metal,power_mw,73.915
-dpp-metal,setup_slack_ns,0.559838
+dpp-metal,power_mw,73.9138
+dpp-metal,setup_slack_ns,0.560377
 dpp-metal,spectrum_interval_excess,0
 dpp-metal,synth_cells,52543
 dpp-metal,timed_endpoints,31940
-dpp-metal,wire_length_um,2.69985e+06
+dpp-metal,wire_length_um,2.69936e+06
