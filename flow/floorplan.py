@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--ratio", type=float, required=True)
     parser.add_argument("--margin-steps", type=int, required=True)
     parser.add_argument("--site", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="core of another revision, kept in place of the sizing")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -85,6 +87,13 @@ def main():
     scale = max(1, round(math.sqrt(target / step_area)))
     best = min((scale - 1, scale, scale + 1),
                key=lambda k: abs((cell_area + macro_area) / (k * k * step_area) - args.utilization))
+
+    # A kept core must lie on the same grid of steps
+    if args.core:
+        best = round(args.core[0] / (sites_step * site_width))
+        if abs(best * rows_step * row_height - args.core[1]) > 1e-6 or \
+                abs(best * sites_step * site_width - args.core[0]) > 1e-6:
+            sys.exit(f"floorplan: core {args.core[0]} x {args.core[1]} is off the {args.ratio}:1 grid")
 
     core_width = best * sites_step * site_width
     core_height = best * rows_step * row_height

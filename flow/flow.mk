@@ -4,6 +4,14 @@
 
 include flow/settings.mk
 
+# A revision that keeps another's outline gives its core and middle row,
+# and one that spreads its spares over the core names the grid's stage and
+# settings
+FLOORPLAN_CORE ?=
+MIDDLE_ROW_Y   ?=
+SPARE_SCRIPT   ?= spares.tcl
+SPARE_GRID     ?=
+
 FLOW_BUILD    ?= $(BUILD)/$(VARIANT)
 SYNTH_DIR     := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -16,13 +24,14 @@ FINAL         := $(FLOW_BUILD)/final
 
 export PDK_REF PLATFORM_DIR TECH_LEF CELL_LEF SRAM_MACROS SRAM_LEFS SLOW_LIBS FAST_LIBS
 export TOP SDC PLACE_SITE TIE_CELLS THREADS REPORTS
-export MACRO_CHANNEL MACRO_HALO MACRO_PIN_HALO UPPER_BAND_UNITS
+export MACRO_CHANNEL MACRO_HALO MACRO_PIN_HALO UPPER_BAND_UNITS MIDDLE_ROW_Y
 export PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET PDN_SRAM_WIDTH PDN_SRAM_PITCH PDN_SRAM_OFFSET
 export SCAN_SWAP SCAN_CELLS SCAN_CHAIN_PLAN SCAN_BAND SCAN_ASYNC_PORTS SCAN_GATE_CELL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_ARGS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN PORT_BUFFER
-export SPARE_PLAN SPARE_FLOP SPARE_GATES SPARE_TIE SPARE_PITCH CLASSIFY_WINDOW CLASSIFY_MAX_DENSITY
+export SPARE_PLAN SPARE_FLOP SPARE_GATES SPARE_TIE SPARE_PITCH CLASSIFY_WINDOW CLASSIFY_MAX_DENSITY SPARE_SAMPLE SPARE_REACH
 export CTS_LEAF_FANOUT CTS_MAX_SKEW HOLD_MARGIN
 export GRT_LAYER_ADJUST GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_MARGIN DRT_END_ITERATION DRT_TIME_LIMIT FILL_CELLS RCX_RULES
+export MAX_FANOUT PYTHON
 export FLOW_DIR := flow
 
 .PHONY: synth floorplan macros pins pdn scan place spares cts route final gds views check placed-checks early equiv
@@ -79,12 +88,13 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC) $(LAYOUT_SDC) flow/floorplan.py flow/floorplan.tcl flow/read.tcl,\
 		$(CORE_UTILIZATION) $(DIE_RATIO) $(MARGIN_STEPS) $(SITE_SIZE) $(SCAN_SWAP) \
-		$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
+		$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(FAST_LIBS)$(if $(FLOORPLAN_CORE), $(FLOORPLAN_CORE)))
 
 $(LAYOUT)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) $(SRAM_LEFS) \
 		--scan-swap "$(SCAN_SWAP)" --utilization $(CORE_UTILIZATION) --ratio $(DIE_RATIO) \
-		--margin-steps $(MARGIN_STEPS) --site $(SITE_SIZE) --out $(LAYOUT)/floorplan_sizes.tcl
+		--margin-steps $(MARGIN_STEPS) --site $(SITE_SIZE) $(if $(FLOORPLAN_CORE),--core $(FLOORPLAN_CORE)) \
+		--out $(LAYOUT)/floorplan_sizes.tcl
 	$(call stage,1_floorplan,,floorplan.tcl)
 
 $(LAYOUT)/1_floorplan.odb: export NETLIST         = $(SYNTH_NETLIST)
@@ -96,7 +106,7 @@ $(LAYOUT)/1_floorplan.odb: export FLOORPLAN_SIZES = $(LAYOUT)/floorplan_sizes.tc
 
 $(STAMPS)/macros: $(LAYOUT)/1_floorplan.odb FORCE
 	$(call stamp,macros,$(LAYOUT)/1_floorplan.def flow/macros.tcl flow/read.tcl,\
-		$(MACRO_CHANNEL) $(MACRO_HALO) $(MACRO_PIN_HALO) $(UPPER_BAND_UNITS))
+		$(MACRO_CHANNEL) $(MACRO_HALO) $(MACRO_PIN_HALO) $(UPPER_BAND_UNITS)$(if $(MIDDLE_ROW_Y), $(MIDDLE_ROW_Y)))
 
 $(LAYOUT)/2_macros.odb: $(STAMPS)/macros
 	$(call stage,2_macros,$(LAYOUT)/1_floorplan.odb,macros.tcl)
@@ -158,12 +168,12 @@ $(PLACED).odb: $(STAMPS)/detail_place
 # ---------------------------------------------------------------------------
 
 $(STAMPS)/spares: $(PLACED).odb FORCE
-	$(call stamp,spares,$(PLACED).def $(SDC) $(LAYOUT_SDC) flow/spares.tcl flow/report.tcl flow/read.tcl,\
+	$(call stamp,spares,$(PLACED).def $(SDC) $(LAYOUT_SDC) flow/$(SPARE_SCRIPT)$(if $(SPARE_GRID), flow/spare_plan.py) flow/report.tcl flow/read.tcl,\
 		$(SPARE_PLAN) $(SPARE_FLOP) $(SPARE_GATES) $(SPARE_TIE) $(SPARE_PITCH) \
-		$(CLASSIFY_WINDOW) $(CLASSIFY_MAX_DENSITY) $(PLACE_DENSITY) $(GPL_ARGS))
+		$(CLASSIFY_WINDOW) $(CLASSIFY_MAX_DENSITY) $(PLACE_DENSITY) $(GPL_ARGS)$(if $(SPARE_GRID), $(SPARE_GRID)))
 
 $(LAYOUT)/7_spares.odb: $(STAMPS)/spares
-	$(call stage,7_spares,$(PLACED).odb,spares.tcl)
+	$(call stage,7_spares,$(PLACED).odb,$(SPARE_SCRIPT))
 
 $(STAMPS)/cts: $(LAYOUT)/7_spares.odb FORCE
 	$(call stamp,cts,$(LAYOUT)/7_spares.def $(SDC) $(LAYOUT_SDC) flow/cts.tcl flow/report.tcl flow/read.tcl,\
@@ -285,6 +295,7 @@ $(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).def flow/views.tcl
 check: $(PLACED).odb
 	$(PYTHON) scripts/check_floorplan.py --layout $(LAYOUT) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 		--settings flow/settings.mk
+	$(if $(OUTLINE_REFERENCE),$(PYTHON) scripts/check_outline.py --reference $(OUTLINE_REFERENCE) --def $(PLACED).def)
 
 # Unconstrained endpoints, SDC objects that match nothing, illegal macros
 # and unconnected supply pins fail the build.
@@ -409,9 +420,20 @@ xprop-fault:
 		|| { echo "xprop fault: the reset of res_valid was not found"; exit 1; }
 	$(call xprop_fault_command,$(XPROP_FAULT_DIR)/sim,$(addprefix $(XPROP_FAULT_DIR)/,$(RTL_FILES)),res_valid)
 
+# A revision built on every layer keeps another's outline, and spreads its
+# spares over the core
+.PHONY: outline-check spare-check
+outline-check: $(FINAL)/$(TOP).def
+	$(PYTHON) scripts/check_outline.py --reference $(OUTLINE_REFERENCE) --def $<
+
+spare-check: $(FINAL)/$(TOP).def
+	$(PYTHON) scripts/check_spares.py --def $< --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+		--flop $(SPARE_FLOP) --gates $(SPARE_GATES) --radius $(SPARE_RADIUS) --max-share $(SPARE_SHARE)
+
 own-checks:
 	@status=0; \
-	for target in final-check clock-check gds-check scan-sim scan-sim-sdf xprop xprop-netlist $(ECO_CHECKS); do \
+	for target in final-check clock-check gds-check scan-sim scan-sim-sdf xprop xprop-netlist $(ECO_CHECKS) \
+			$(REVISION_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; status=1; }; \
 	done; exit $$status
 

@@ -137,6 +137,11 @@ set north_bottom [expr {$core_ury - max([height_of u_fft_d128], [height_of u_win
 set south_top    [expr {$core_lly + max([height_of u_acc_lo], [height_of u_bg_ram])}]
 set free         [expr {$north_bottom - $south_top - [height_of u_fft_d32]}]
 set middle_y     [snap_down [expr {round($south_top + (1.0 - $upper_share) * $free)}] $core_lly $row_height]
+
+# A revision that keeps another's rows gives the middle row's place
+if {$::env(MIDDLE_ROW_Y) ne ""} {
+    set middle_y [expr {round($::env(MIDDLE_ROW_Y) * $dbu)}]
+}
 set middle_top   [expr {$middle_y + [height_of u_fft_d32]}]
 if {$middle_y - $south_top < $channel || $north_bottom - $middle_top < $channel} {
     error "macros: a band between the rows is narrower than [expr {$channel / $dbu}] um"
