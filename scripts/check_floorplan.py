@@ -161,9 +161,18 @@ def main():
     target = float(settings["CORE_UTILIZATION"])
     tolerance = float(settings["UTILIZATION_TOL"])
     utilization = cell_area / core_area
-    check.item("utilization", abs(utilization - target) <= tolerance,
-               f"{100 * utilization:.2f}% of the core after scan insertion, target {100 * target:.0f}% "
-               f"+- {100 * tolerance:.0f} points")
+
+    # A revision that keeps another's core is held to that core instead
+    kept = [float(value) for value in settings.get("FLOORPLAN_CORE", "").split()]
+    if kept:
+        size = (um(core[2] - core[0]), um(core[3] - core[1]))
+        check.item("utilization", all(abs(a - b) < 1e-6 for a, b in zip(size, kept)),
+                   f"{100 * utilization:.2f}% of the kept core {size[0]:.2f} x {size[1]:.2f} um "
+                   f"after scan insertion")
+    else:
+        check.item("utilization", abs(utilization - target) <= tolerance,
+                   f"{100 * utilization:.2f}% of the core after scan insertion, target {100 * target:.0f}% "
+                   f"+- {100 * tolerance:.0f} points")
     placed_area = sum(lef[master]["size"][0] * lef[master]["size"][1]
                       for master, place in placed.components.values()
                       if master in lef and not lef[master].get("spacer"))

@@ -90,13 +90,26 @@ module dpp_scan_tb;
   end
 
   // =========================================================================
-  // Background SRAM in shift
+  // SRAMs written from clk_fabric, in shift
   // =========================================================================
 
-  bit      check_bg_ram  = $test$plusargs("bg_ram_off");
-  int      bg_ram_edges  = 0;
-  int      bg_ram_errors = 0;
-  realtime shift_since   = 0.0;
+  // +bg_ram_off checks u_bg_ram and +win_ram_off checks u_win_ram
+  localparam int    RAMS = 2;
+  localparam string RAM_NAME [RAMS] = '{"u_bg_ram", "u_win_ram"};
+
+  bit      check_ram  [RAMS];
+  int      ram_edges  [RAMS] = '{0, 0};
+  int      ram_errors [RAMS] = '{0, 0};
+  realtime shift_since = 0.0;
+
+  initial begin
+    check_ram[0] = $test$plusargs("bg_ram_off");
+    check_ram[1] = $test$plusargs("win_ram_off");
+  end
+
+  function automatic logic ram_enable(input int ram);
+    return (ram == 0) ? dut.\u_bg_ram.u_macro .A_MEN : dut.\u_win_ram.u_macro .A_MEN;
+  endfunction
 
   always @(posedge scan_en) begin
     shift_since = $realtime;
@@ -105,14 +118,15 @@ module dpp_scan_tb;
   // A_MEN follows scan_en through a deep buffer tree, so the first rising
   // edge after scan_en returns to 1 is not checked.
   always @(posedge clk_sample) begin
-    if (check_bg_ram && scan_en === 1'b1 && $realtime - shift_since >= PERIOD) begin
-      bg_ram_edges++;
-      if (dut.\u_bg_ram.u_macro .A_MEN !== 1'b0) begin
-        if (bg_ram_errors < 4) begin
-          $display("scan: u_bg_ram A_MEN is %b in shift at %0.1f ns", dut.\u_bg_ram.u_macro .A_MEN,
-                   $realtime);
+    for (int ram = 0; ram < RAMS; ram++) begin
+      if (check_ram[ram] && scan_en === 1'b1 && $realtime - shift_since >= PERIOD) begin
+        ram_edges[ram]++;
+        if (ram_enable(ram) !== 1'b0) begin
+          if (ram_errors[ram] < 4) begin
+            $display("scan: %s A_MEN is %b in shift at %0.1f ns", RAM_NAME[ram], ram_enable(ram), $realtime);
+          end
+          ram_errors[ram]++;
         end
-        bg_ram_errors++;
       end
     end
   end
@@ -238,11 +252,13 @@ module dpp_scan_tb;
                enable_edges, enable_rises, enable_falls);
     end
 
-    if (check_bg_ram) begin
-      $display("scan: u_bg_ram A_MEN checked at %0d clk_sample edges in shift, %0d high", bg_ram_edges,
-               bg_ram_errors);
-      if (bg_ram_errors != 0 || bg_ram_edges == 0) begin
-        $error("scan: u_bg_ram is not disabled in shift");
+    for (int ram = 0; ram < RAMS; ram++) begin
+      if (check_ram[ram]) begin
+        $display("scan: %s A_MEN checked at %0d clk_sample edges in shift, %0d high", RAM_NAME[ram],
+                 ram_edges[ram], ram_errors[ram]);
+        if (ram_errors[ram] != 0 || ram_edges[ram] == 0) begin
+          $error("scan: %s is not disabled in shift", RAM_NAME[ram]);
+        end
       end
     end
     $display("scan: done");
