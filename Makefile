@@ -12,7 +12,8 @@ CONFIG   := signoff/dpp.toml
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all cases bench mutants coverage eco-src eco-bench metal-src metal-bench early ci signoff record
+.PHONY: all cases bench mutants coverage eco-src eco-bench metal-src metal-bench d160-src d160-bench d160-place
+.PHONY: early ci signoff record
 .PHONY: drc-full density clean help
 
 all: place
@@ -23,14 +24,16 @@ help:
 	@echo "eco-src   patched copy of the sources for the functional change"
 	@echo "eco-bench run the testbench on the patched copy"
 	@echo "metal-src, metal-bench   the same for revision C"
+	@echo "d160-src, d160-bench     the same for revision D, with its coverage and mutants"
+	@echo "d160-place               revision D through placement with its checks"
 	@echo "synth floorplan macros pins pdn scan place   flow stages"
 	@echo "check     hold the placed design to the floorplan and scan targets"
 	@echo "early     early sign-off on the placed design"
 	@echo "ci        what continuous integration runs"
-	@echo "signoff   the three revisions to GDS and views, their whole sign-off and own checks"
+	@echo "signoff   the four revisions to GDS and views, their whole sign-off and own checks"
 	@echo "drc-full  the whole DRC deck, extra rules included, on each revision's GDS"
 	@echo "density   the kit's density rules on each revision's GDS"
-	@echo "record    renew the recorded sign-off figures of the three revisions"
+	@echo "record    renew the recorded sign-off figures of the four revisions"
 
 # ---------------------------------------------------------------------------
 # Verification
@@ -97,6 +100,26 @@ metal-src: $(METAL_STAMP)
 metal-bench: metal-src
 	cd $(METAL_SRC) && $(SIGNOFF) run $(CONFIG) -D variant=metal --only design,bench --out $(abspath $(BUILD))/signoff/metal-bench
 
+# Revision D: revision C's function at 160 MHz, built again on every layer
+D160_PATCH  := eco/dpp_d160.patch
+D160_SRC    := $(BUILD)/d160-src
+D160_STAMP  := $(BUILD)/d160-src.done
+D160_CONFIG := signoff/dpp160.toml
+
+$(D160_STAMP): $(ECO_SUM)
+	$(call patched_copy,$(D160_SRC),$(ECO_PATCH) $(METAL_PATCH) $(D160_PATCH))
+
+d160-src: $(D160_STAMP)
+
+d160-bench: d160-src
+	cd $(D160_SRC) && $(SIGNOFF) run $(D160_CONFIG) --only design,bench,coverage,mutants \
+		--out $(abspath $(BUILD))/signoff/d160-bench
+
+# Its flow through placement with the floorplan, outline and placed-design
+# checks, and the early sign-off
+d160-place: d160-src
+	$(MAKE) -C $(D160_SRC) place check placed-checks early VARIANT=d160 CONFIG=$(D160_CONFIG)
+
 # ---------------------------------------------------------------------------
 # Implementation
 # ---------------------------------------------------------------------------
@@ -119,6 +142,8 @@ ci:
 	$(MAKE) place check placed-checks
 	$(MAKE) equiv
 	$(MAKE) early
+	$(MAKE) d160-bench
+	$(MAKE) d160-place
 
 # ---------------------------------------------------------------------------
 # Sign-off of the three revisions
@@ -132,6 +157,7 @@ signoff:
 	$(MAKE) signoff-variant VARIANT=base || status=1; \
 	$(MAKE) eco-src && $(MAKE) -C $(ECO_SRC) signoff-variant VARIANT=eco || status=1; \
 	$(MAKE) metal-src && $(MAKE) -C $(METAL_SRC) signoff-variant VARIANT=metal || status=1; \
+	$(MAKE) d160-src && $(MAKE) -C $(D160_SRC) signoff-variant VARIANT=d160 CONFIG=$(D160_CONFIG) || status=1; \
 	exit $$status
 
 # Renews runs/signoff.csv for the three revisions, the later ones' rows
@@ -144,6 +170,9 @@ record:
 	$(MAKE) metal-src
 	$(MAKE) -C $(METAL_SRC) record-variant VARIANT=metal
 	cp $(METAL_SRC)/runs/signoff.csv runs/signoff.csv
+	$(MAKE) d160-src
+	$(MAKE) -C $(D160_SRC) record-variant VARIANT=d160 CONFIG=$(D160_CONFIG)
+	cp $(D160_SRC)/runs/signoff.csv runs/signoff.csv
 
 # The folder that holds a revision's sources
 revision_dir = $(if $(filter base,$(1)),.,$(BUILD)/$(1)-src)
@@ -151,27 +180,31 @@ revision_dir = $(if $(filter base,$(1)),.,$(BUILD)/$(1)-src)
 # The kit's whole DRC deck, extra rules included, on each final GDS. A
 # release of over 10,000 cells leaves the extra rules out, so every release
 # runs this too. The three runs take about an hour side by side.
-REVISIONS := base eco metal
+REVISIONS := base eco metal d160
+
+revision_config = $(if $(filter d160,$(1)),$(D160_CONFIG),$(CONFIG))
 
 drc-full:
-	$(MAKE) -j 3 $(addprefix drc-full-,$(REVISIONS))
+	$(MAKE) -j 4 $(addprefix drc-full-,$(REVISIONS))
 
 drc-full-%: FORCE
-	cd $(call revision_dir,$*) && $(SIGNOFF) run $(CONFIG) -D variant=$* --only drc \
+	cd $(call revision_dir,$*) && $(SIGNOFF) run $(call revision_config,$*) -D variant=$* --only drc \
 		--out $(abspath $(BUILD))/signoff/drc-full-$*
 
 # The kit's density rules, from a configuration of their own. The block
 # ships without metal fill, so the chip's fill must meet the markers of
 # minimum density (integration notes).
 density:
-	$(MAKE) -j 3 $(addprefix density-,$(REVISIONS))
+	$(MAKE) -j 4 $(addprefix density-,$(REVISIONS))
 
 density-%: FORCE
-	cd $(call revision_dir,$*) && $(SIGNOFF) run signoff/density.toml -D variant=$* --only drc \
+	cd $(call revision_dir,$*) && $(SIGNOFF) run signoff/density.toml -D variant=$* \
+		-D grade=$(basename $(notdir $(call revision_config,$*))) --only drc \
 		--out $(abspath $(BUILD))/signoff/density-$*
 
 drc-full-eco density-eco: eco-src
 drc-full-metal density-metal: metal-src
+drc-full-d160 density-d160: d160-src
 
 clean:
 	rm -rf $(BUILD)/$(VARIANT)

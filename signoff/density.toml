@@ -1,6 +1,10 @@
 # Density check configuration: the sign-off configuration with the kit's
 # density rules turned on.  Used by `make density`; never by a release.
-include = ["signoff/dpp.toml"]
+# The configuration of the speed grade, dpp or dpp160, with its variant
+include = ["signoff/$grade.toml"]
+
+[vars]
+grade = "dpp"
 
 [decks]
 density = true
