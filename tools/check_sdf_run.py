@@ -18,7 +18,21 @@ ANNOTATION = re.compile(
 VIOLATIONS = re.compile(r"^\[tchk\] timing checks \(notifier x-injection ON, unit 1ps\): (\d+) violation")
 
 
-def annotation_faults(line):
+# Wires into a top-level port whose delays round to 0 ps have nothing to
+# apply, and the simulator leaves them out of its applied count.
+PORT_WIRE = re.compile(r"^\s*\(INTERCONNECT \S+ ([^\s/]+) ((?:\([-\d.:]*\)\s*)+)\)\s*$")
+
+
+def zero_port_wires(sdf):
+    count = 0
+    for line in sdf:
+        found = PORT_WIRE.match(line)
+        if found and all(abs(float(value)) < 0.0005 for value in re.findall(r"-?[\d.]+", found[2])):
+            count += 1
+    return count
+
+
+def annotation_faults(line, zero_wires):
     if line is None:
         return ["no annotation summary in the log"]
     counts = {name: int(value) for name, value in line.groupdict().items()}
@@ -28,9 +42,12 @@ def annotation_faults(line):
     if counts["not_found"] or counts["mismatch"] or counts["unresolved"] or counts["parse_errors"]:
         faults.append(f"{counts['not_found']} instances not found, {counts['mismatch']} of another cell, "
                       f"{counts['unresolved']} wires unresolved, {counts['parse_errors']} parse errors")
-    for total, applied in (("paths", "paths_applied"), ("wires", "wires_applied"), ("checks", "checks_applied")):
+    for total, applied in (("paths", "paths_applied"), ("checks", "checks_applied")):
         if counts[total] == 0 or counts[applied] != counts[total]:
             faults.append(f"{counts[applied]} of {counts[total]} {total} applied")
+    if counts["wires"] == 0 or not 0 <= counts["wires"] - counts["wires_applied"] <= zero_wires:
+        faults.append(f"{counts['wires_applied']} of {counts['wires']} wires applied, "
+                      f"{zero_wires} of them zero wires into ports")
     return faults
 
 
@@ -38,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser(description="Judge a scan shift run with SDF delays")
     parser.add_argument("--folder", required=True, help="run folder with sim.log, exit_code and violations.tsv")
     parser.add_argument("--name", required=True, help="name printed on each verdict line")
+    parser.add_argument("--sdf", required=True, help="the SDF that the run annotated")
     args = parser.parse_args()
     folder = Path(args.folder)
 
@@ -57,11 +75,18 @@ def main():
     # The SRAMs' BIST clock paths are absent from the SDF and keep the
     # model's own delay, so macros count as partly annotated. Only the rows
     # of the file are required to land.
+    try:
+        zero_wires = zero_port_wires(open(args.sdf))
+    except OSError as error:
+        zero_wires = 0
+        faults.append(f"no SDF: {error}")
     annotation = next((match for match in map(ANNOTATION.match, log) if match), None)
-    faults += annotation_faults(annotation)
+    faults += annotation_faults(annotation, zero_wires)
     if annotation:
         print(f"{args.name}: annotated {annotation['cells']} cells, {annotation['paths']} paths, "
               f"{annotation['wires']} wires, {annotation['checks']} timing checks")
+        print(f"{args.name}: {annotation['wires_applied']} of {annotation['wires']} wires applied, "
+              f"{zero_wires} zero wires into ports")
 
     counted = next((match for match in map(VIOLATIONS.match, log) if match), None)
     if counted is None:

@@ -91,7 +91,7 @@ define scan_sim_sdf_command
 		echo $$? > $(FLOW_BUILD)/scan_sim_$(corner)/exit_code; \
 		grep "^scan: " $(FLOW_BUILD)/scan_sim_$(corner)/sim.log; \
 		$(PYTHON) tools/check_sdf_run.py --folder $(FLOW_BUILD)/scan_sim_$(corner) \
-			--name "scan-sim-sdf $(corner)" || status=1;) \
+			--sdf $(FLOW_BUILD)/scan_sim_$(corner)/$(TOP).sdf --name "scan-sim-sdf $(corner)" || status=1;) \
 	exit $$status
 endef
 
