@@ -297,3 +297,96 @@ listed below. Run R9 is the build of revision C that
 | C-14  | The crossing check may see ``scan_en``   | minor    | None needed if the check applies the | crossings (R9)     |
 |       | reach an SRAM pin of ``clk_sample``.     |          | functional case analysis.            |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
+
+4 Revision D
+============
+
+The plan of revision D, the 160 MHz speed grade (Porirua-DPP Specification,
+section 14), was reviewed against the requirements and the specification
+before its scripts were written. Cases were worked on the released revision C
+layout, timed again with ``clk_sample`` at 6.25 ns and its extracted wiring:
+the SRAM reads, the capture flops and their skew, the classifier loop and
+the wind fit's multipliers, every crossing at a clock ratio of 1.6, the
+result FIFO and the table and configuration transfers, the minimum reset
+lengths, ``scan_en`` timed in shift, and the testbench at 6.25 ns. The
+faults found are listed below. Run R12 is the trial placement of revision D
+and run R13 its closure and sign-off (``runs/r12_trial_160.rst`` and
+``runs/r13_revision_d.rst``).
+
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| id    | failing case                             | severity | fix                                  | test or run        |
++=======+==========================================+==========+======================================+====================+
+| D-1   | The SRAM read budget of section 10.1,    | serious  | Section 14.3 restates the budget     | SRAM reads per     |
+|       | redone at 6.25 ns, leaves -0.16 ns       |          | with the terms that close it: the    | macro at sign-off, |
+|       | (typical) and -0.40 ns (table maximum)   |          | macro clock slew, the unbuffered     | R12 and R13        |
+|       | for the output wire. With 0.3 ns of      |          | output net and the clock pessimism   |                    |
+|       | early macro clock the maximum case is    |          | that the common path returns. The    |                    |
+|       | still -0.10 ns, and the tree of revision |          | routed reads are given per macro.    |                    |
+|       | C already spends 0.388 ns of the 0.6 ns  |          |                                      |                    |
+|       | skew limit.                              |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| D-2   | In revision C two ``u_bitrev`` capture   | serious  | Revision D is placed again, and the  | R12 and R13: read  |
+|       | flops stand 640 um from their pins. At   |          | read and the stage after it are      | of ``u_brev_ram``  |
+|       | 6.25 ns the read and the next stage into |          | recorded for every macro. A register |                    |
+|       | ``u_power`` share 0.204 ns, and moving   |          | stage is ruled out, because it would |                    |
+|       | the flops alone takes the power path to  |          | change the latencies that the        |                    |
+|       | about -0.02 ns.                          |          | reference model fixes.               |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| D-3   | ``scan_en`` timed against both clocks    | serious  | Both clocks shift in phase, so the   | slack, constrained |
+|       | meets the 6.25 ns crossing bound that    |          | shift constraints of revision D time |                    |
+|       | the shift mode keeps between             |          | them as one clock and keep no        | and crossings in   |
+|       | asynchronous clocks. Shift at slow fails |          | crossing bound. ``scan_en`` has 0 to |                    |
+|       | by 10.23 ns at the enable of             |          | 10 ns against both. The layout       | shift (R13); first |
+|       | ``u_bg_ram`` and 24.12 ns at             |          | constraints give it only its         | attempt in R12     |
+|       | ``scan_out[1]``, and the layout          |          | earliest change, for hold repair.    |                    |
+|       | constraints with 2.8 ns fail 14,488      |          |                                      |                    |
+|       | path ends, every one through             |          |                                      |                    |
+|       | ``scan_en``.                             |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| D-4   | With both clocks in phase in shift, 167  | serious  | The layout constraints of revision D | hold in shift at   |
+|       | paths from ``clk_fabric`` to             |          | keep hold between the clocks, so     | slow, typical and  |
+|       | ``clk_sample`` miss hold at the fast     |          | repair meets it, and sign-off times  | fast (R13);        |
+|       | corner, the worst -0.215 ns at           |          | it in the shift mode.                | scan-sim-sdf in    |
+|       | ``u_bg_ram`` A_DIN[18] from              |          |                                      | phase (R13)        |
+|       | ``tbl_wdata[18]``. The layout            |          |                                      |                    |
+|       | constraints cut that hold, so no repair  |          |                                      |                    |
+|       | sees it.                                 |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| D-5   | At 6.25 ns the testbench's clocks take   | minor    | The ahb and reset_both runs of       | bench, 12 runs     |
+|       | only 8 phase offsets against each other, |          | revision D use ``+period_ns=6.2496`` | (R13)              |
+|       | at least 0.415 ns apart, against 625 at  |          | (within the 1% that the bench check  |                    |
+|       | 6.944 ns.                                |          | allows), which restores a slow sweep |                    |
+|       |                                          |          | of the phase.                        |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+
+The cases below were worked and hold at 6.25 ns on the revision C layout.
+The routed figures of revision D replace them in run R13.
+
++--------------------------------------------+---------------------------------------------------------+
+| case                                       | figure                                                  |
++============================================+=========================================================+
+| classifier loop                            | +0.259 ns (best-run gate), +0.307 ns (candidate sum)    |
++--------------------------------------------+---------------------------------------------------------+
+| wind fit's multiplier                      | +0.018 ns, the worst ``clk_sample`` path                |
++--------------------------------------------+---------------------------------------------------------+
+| crossing bound of 6.25 ns                  | +0.370 ns sample to fabric, +2.784 ns fabric to sample  |
++--------------------------------------------+---------------------------------------------------------+
+| port budgets                               | +1.075 ns (``mark_revolution``)                         |
++--------------------------------------------+---------------------------------------------------------+
+| SRAM inputs                                | setup +1.815 ns, hold at fast +0.108 ns                 |
++--------------------------------------------+---------------------------------------------------------+
+| synchronizers and event handover           | three flops for toggles and pointers, two for levels;   |
+|                                            | a handover takes 8 to 11 sample cycles of the 31 that a |
+|                                            | pending count allows                                    |
++--------------------------------------------+---------------------------------------------------------+
+| result FIFO                                | records at least N sample cycles apart, drained at one  |
+|                                            | per 10 ns                                               |
++--------------------------------------------+---------------------------------------------------------+
+| minimum reset of 30 ns                     | at least 4 ``clk_sample`` edges and 3 ``clk_fabric``    |
+|                                            | edges                                                   |
++--------------------------------------------+---------------------------------------------------------+
+| static IR drop                             | about 0.09% at 160 MHz, against 2%                      |
++--------------------------------------------+---------------------------------------------------------+
+| ``VEL_SCALE`` at 625 kHz bins              | 1.111 times the 144 MHz value, which fits 16 bits while |
+|                                            | that value is at most 58,982                            |
++--------------------------------------------+---------------------------------------------------------+

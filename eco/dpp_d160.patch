@@ -23,7 +23,7 @@ diff -ruN a/constraints/dpp_func.sdc b/constraints/dpp_func.sdc
  # Its release has no clock edge to hold against
  set_false_path -hold -from [get_ports rst_sample_n]
  
-@@ -87,9 +87,9 @@
+@@ -87,11 +87,15 @@
  # Every crossing goes through a synchronizer, a Gray pointer or data held
  # until acknowledged. A Gray pointer changes at most once a sample period,
  # so its bits are held within that period in both directions.
@@ -33,12 +33,34 @@ diff -ruN a/constraints/dpp_func.sdc b/constraints/dpp_func.sdc
 -set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
 +set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
  
- # Hold between asynchronous clocks has no fixed edge to check against
- set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
+-# Hold between asynchronous clocks has no fixed edge to check against
+-set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
+-# Likewise toward the sample side
+-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
++# The layout stages keep hold between the clocks, so that repair meets it
++# for the shift mode, where the tester runs both clocks in phase
++if {![info exists shift_hold]} {
++    # Hold between asynchronous clocks has no fixed edge to check against
++    set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
++    # Likewise toward the sample side
++    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
++}
 diff -ruN a/constraints/dpp_layout.sdc b/constraints/dpp_layout.sdc
 --- a/constraints/dpp_layout.sdc
 +++ b/constraints/dpp_layout.sdc
-@@ -25,3 +25,8 @@
+@@ -3,8 +3,9 @@
+ # ---------------------------------------------------------------------------
+ 
+ # Functional constraints, with the scan enable left free so that placement,
+-# the tree and routing also repair the shift paths. Sign-off holds the
+-# enable by case analysis in each mode.
++# the tree and routing also repair the shift paths, and with hold timed
++# between the clocks as they run in shift.
++set shift_hold 1
+ source constraints/dpp_func.sdc
+ unset_case_analysis [get_ports scan_en]
+ 
+@@ -25,3 +26,8 @@
  set_input_delay  {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
  set_output_delay {*}$fabric -max 4.5 [get_ports {scan_out[7]}]
  set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
@@ -50,7 +72,7 @@ diff -ruN a/constraints/dpp_layout.sdc b/constraints/dpp_layout.sdc
 diff -ruN a/constraints/dpp_shift.sdc b/constraints/dpp_shift.sdc
 --- a/constraints/dpp_shift.sdc
 +++ b/constraints/dpp_shift.sdc
-@@ -12,9 +12,9 @@
+@@ -12,9 +12,10 @@
  set_clock_uncertainty -setup 0.30 [get_clocks {clk_sample clk_fabric}]
  set_clock_uncertainty -hold  0.05 [get_clocks {clk_sample clk_fabric}]
  
@@ -58,12 +80,13 @@ diff -ruN a/constraints/dpp_shift.sdc b/constraints/dpp_shift.sdc
 -# are bypassed
 -set_case_analysis 1 [get_ports {scan_en test_mode}]
 +# The reset synchronizers are bypassed. scan_en comes from the tester and is
-+# timed below.
++# timed below, and both clocks shift in phase, so paths between them are
++# timed as within one clock.
 +set_case_analysis 1 [get_ports test_mode]
  
  # The tester holds both resets inactive for the whole shift
  set_case_analysis 1 [get_ports {rst_sample_n rst_fabric_n}]
-@@ -49,6 +49,20 @@
+@@ -49,6 +50,14 @@
  set_output_delay {*}$sample -max 10.0 $sample_scan_out
  set_output_delay {*}$sample -min  0.0 $sample_scan_out
  
@@ -75,27 +98,28 @@ diff -ruN a/constraints/dpp_shift.sdc b/constraints/dpp_shift.sdc
 +set_input_delay {*}$fabric -max 10.0 [get_ports scan_en] -add_delay
 +set_input_delay {*}$fabric -min  0.0 [get_ports scan_en] -add_delay
 +
-+# The tester changes scan_en in step with both shift clocks, so the pins of
-+# each domain are timed against their own clock's reference alone
-+set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_sample]
-+# Likewise for the fabric domain's pins
-+set_false_path -from [get_clocks clk_sample] -through [get_ports scan_en] -to [get_clocks clk_fabric]
-+
  set_input_delay  {*}$fabric -max 10.0 [get_ports {scan_in[7]}]
  set_input_delay  {*}$fabric -min  0.0 [get_ports {scan_in[7]}]
  set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[7]}]
-@@ -89,9 +103,9 @@
+@@ -82,18 +91,3 @@
  
- # The clocks stay asynchronous in shift. No chain crosses, but functional
- # data pins still see the other clock, so crossings keep the functional bound.
+ set_output_delay {*}$fabric -max 4.5 [get_ports irq]
+ set_output_delay {*}$fabric -min 0.0 [get_ports irq]
+-
+-# ---------------------------------------------------------------------------
+-# Crossings between clk_sample and clk_fabric
+-# ---------------------------------------------------------------------------
+-
+-# The clocks stay asynchronous in shift. No chain crosses, but functional
+-# data pins still see the other clock, so crossings keep the functional bound.
 -set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
-+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
- # The same bound toward the sample side
+-# The same bound toward the sample side
 -set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
-+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
- 
- # Hold between asynchronous clocks has no fixed edge to check against
- set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
+-
+-# Hold between asynchronous clocks has no fixed edge to check against
+-set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
+-# Likewise toward the sample side
+-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
@@ -110,6 +134,20 @@ diff -ruN a/design.json b/design.json
      },
      {
        "port": "clk_fabric",
+@@ -84,11 +84,11 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=background",
+-      "+test=ahb +id_read",
++      "+test=ahb +id_read +period_ns=6.2496",
+       "+test=stall",
+       "+test=reset_sample",
+       "+test=reset_fabric",
+-      "+test=reset_both",
++      "+test=reset_both +period_ns=6.2496",
+       "+test=bins",
+       "+test=marks",
+       "+test=revolutions",
 diff -ruN a/flow/settings.mk b/flow/settings.mk
 --- a/flow/settings.mk
 +++ b/flow/settings.mk
@@ -133,7 +171,7 @@ diff -ruN a/flow/settings.mk b/flow/settings.mk
 +# specification allows, for a group's own spread and its legal places.
 +SPARE_SCRIPT := spare_grid.tcl
 +SPARE_SAMPLE := 10
-+SPARE_REACH  := 175
++SPARE_REACH  := 170
 +SPARE_PITCH  := 6
 +SPARE_GRID   := $(SPARE_SAMPLE) $(SPARE_REACH)
 +SPARE_RADIUS := 200

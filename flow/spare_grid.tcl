@@ -32,21 +32,37 @@ proc is_blocked {x y} {
     return 0
 }
 
-# Points along the rows, every sample step in both directions, stand for
-# the area that spares must cover.
+# Points along the rows, every sample step in both directions and at the
+# ends, stand for the area that spares must cover.
 set step [expr {round($::env(SPARE_SAMPLE) * $dbu)}]
+set heights [lsort -unique -integer [lmap row [$block getRows] {
+    expr {([[$row getBBox] yMin] + [[$row getBBox] yMax]) / 2}
+}]]
+set chosen {}
+set next_y [lindex $heights 0]
+foreach y $heights {
+    if {$y >= $next_y} {
+        lappend chosen $y
+        set next_y [expr {$y + $step}]
+    }
+}
+if {[lindex $chosen end] != [lindex $heights end]} {
+    lappend chosen [lindex $heights end]
+}
+
 set samples {}
-set next_y -1
-set last_y -1
-foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+foreach row [$block getRows] {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y < $next_y && $y != $last_y} {
+    if {[lsearch -exact -integer -sorted $chosen $y] < 0} {
         continue
     }
-    set last_y $y
-    set next_y [expr {$y + $step}]
-    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    set xs {}
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+        lappend xs $x
+    }
+    lappend xs [$box xMax]
+    foreach x $xs {
         if {![is_blocked $x $y]} {
             lappend samples [list $x $y]
         }
