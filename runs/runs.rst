@@ -28,6 +28,8 @@ R8   235d32f  whole DRC      --          --          --      --      --        0
 R9   d52160e  metal change   +0.712      +0.560      0.000   +0.108  0         0    1,630,740  62,125  ``r9_revision_c.rst``
 R10  f4cc4f8  own checks     +0.712      +0.560      0.000   +0.108  0         --   1,630,740  62,125  ``r11_release.rst``
 R11  d52160e  release 1.1    +0.568      +0.560      0.000   +0.108  0         0    --         --      ``r11_release.rst``
+R12  24d9586  D placement    +0.067      +1.095      0.000   --      --        --   1,582,665  58,105  ``r12_trial_160.rst``
+R13  24d9586  D sign-off     +0.210      +1.004      0.000   +0.117  0         0    1,648,317  63,125  ``r13_revision_d.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
@@ -37,6 +39,7 @@ on it also counts the clock tree and spare cells, and leaves out fill.
 From R4 on, WNS is the sign-off run's worst setup slack over both clocks,
 hold the worst hold slack over both modes and corners, and DRC the count of
 the kit's decks. R8 ran the whole deck with the extra rules on the GDS of
-R6 and R7, and R11 on the three GDS files of release 1.1. R10 was the first
+R6 and R7, and R11 on the three GDS files of release 1.1. R12 and R13 are
+revision D at 6.25 ns, whose WNS sample is at that period. R10 was the first
 release run of revision C, which failed an own check. R11 gives the worst of
 its three revisions.

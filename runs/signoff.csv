@@ -51,3 +51,20 @@ dpp-metal,spectrum_interval_excess,0
 dpp-metal,synth_cells,52543
 dpp-metal,timed_endpoints,31940
 dpp-metal,wire_length_um,2.69936e+06
+dpp160,bench_fft_points,256
+dpp160,bench_lost_frames,0
+dpp160,bench_spectrum_cycles,256
+dpp160,cell_area_um2,1.01049e+06
+dpp160,core_area_um2,2.96284e+06
+dpp160,die_area_um2,3.12973e+06
+dpp160,excepted_endpoints,918
+dpp160,exceptions,9
+dpp160,hold_slack_ns,0.116968
+dpp160,max_delays_ns,6.25
+dpp160,period_ns,6.25
+dpp160,power_mw,81.6737
+dpp160,setup_slack_ns,0.2099
+dpp160,spectrum_interval_excess,0
+dpp160,synth_cells,52499
+dpp160,timed_endpoints,39554
+dpp160,wire_length_um,2.65665e+06
