@@ -273,7 +273,7 @@ y = 540.5 to 604.8 um.
 ==============
 
 The final setup slack of the loop at the slow corner (1.08 V, 125 C, 5%
-derate, 0.21 ns setup uncertainty) is given below for both revisions. The
+derate, 0.21 ns setup uncertainty) is given below for each revision. The
 rows into the loop registers cover every path into the run-state,
 candidate and best-run registers. The rows into the enable end at pin ``GATE`` of
 ``u_classify.u_best_gate.u_cell``, where the accept term ends. Before
@@ -291,3 +291,13 @@ for the loop and 2.4 ns for the accept term.
 +------------------------------------------+-----------------+----------------------------------------------------------------------------------+
 | into the enable of ``u_best_gate``       | changed, run R7 | +0.955 ns (level copy to the gate enable)                                        |
 +------------------------------------------+-----------------+----------------------------------------------------------------------------------+
+| into the loop registers                  | D, run R13      | +0.358 ns (in_run to cand_sum[23]), at 6.25 ns                                   |
++------------------------------------------+-----------------+----------------------------------------------------------------------------------+
+| into the enable of ``u_best_gate``       | D, run R13      | +1.236 ns (cls_sum[1] to the gate enable), at 6.25 ns                            |
++------------------------------------------+-----------------+----------------------------------------------------------------------------------+
+
+Revision D, the 160 MHz speed grade, keeps the RTL of the loop and its
+accept term and is placed again with ``clk_sample`` at 6.25 ns, so the loop
+lost 0.64 ns of its margin against a period 0.69 ns shorter. It has no
+thinned square around the classifier, because its spares stand in groups
+over the whole core (Porirua-DPP Specification, section 14.4).

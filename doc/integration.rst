@@ -11,17 +11,21 @@ Porirua-DPP Integration Notes
 
 Porirua-DPP (top ``dpp``) is a flat hard block in IHP SG13G2, 2,237.76 x
 1,398.60 um, with eight SRAM macros. It runs on two asynchronous clocks.
-``clk_sample`` (144 MHz) carries the ADC samples, the scanner marks and the
-whole datapath, and ``clk_fabric`` (100 MHz) carries the AHB-Lite slave, the
-result stream and the interrupt. The function, the registers and the record
+``clk_sample`` (144 MHz, or 160 MHz in revision D) carries the ADC samples,
+the scanner marks and the whole datapath, and ``clk_fabric`` (100 MHz)
+carries the AHB-Lite slave, the result stream and the interrupt. The function, the registers and the record
 formats are given in Porirua-DPP Specification and Porirua-DPP Interface.
 
-The block is delivered in two revisions. The base revision is built from its
-RTL by the flow. The changed revision adds the hard-target level
+The block is delivered in four revisions. The base revision is built from
+its RTL by the flow. The changed revision adds the hard-target level
 ``HT_LEVEL`` (Porirua-DPP Specification, section 12) as an ECO on the routed
 base database, which keeps the outline, the pins, the power grid, the SRAM
-placement and the clock trees. Either revision therefore fits the same slot
-of the chip, and only the files listed in section 8 differ.
+placement and the clock trees, and revision C corrects it in metal only.
+Revision D is the 160 MHz speed grade, for a part whose ADC runs at 160 MSPS:
+revision C's function built again on every layer with ``clk_sample`` at
+6.25 ns (Porirua-DPP Specification, section 14). It keeps the base's die,
+core, macro rows and pin positions. Every revision therefore fits the same
+slot of the chip, and only the files listed in section 8 differ.
 
 2 Ports
 =======
@@ -32,8 +36,8 @@ of the chip, and only the files listed in section 8 differ.
 Signal pins are on the west, south and east edges, each group facing the
 logic that it serves. The north edge has no signal pin. The table gives each
 edge's layer and pitch, the order of its pins and the span of their
-positions in die coordinates, measured on the final layout of run R6. The
-changed revision keeps every pin where it is.
+positions in die coordinates, measured on the final layout of run R6. Every
+later revision keeps every pin where it is, revision D included (run R13).
 
 +-------+--------------+---------------------------------------------------+---------------------+
 | edge  | layer, pitch | order (south to north, or west to east)           | span (um)           |
@@ -80,13 +84,16 @@ further conditions below.
 | ``rst_fabric_n``                  | released on ``clk_fabric`` with the AHB input    |
 |                                   | budget of 5.5 ns, recovery and removal timed     |
 +-----------------------------------+--------------------------------------------------+
-| ``rst_sample_n``                  | at most 6.944 ns from the pin to the reset       |
-|                                   | synchronizer, no hold check                      |
+| ``rst_sample_n``                  | at most 6.944 ns (6.25 ns in revision D) from    |
+|                                   | the pin to the reset synchronizer, no hold check |
 +-----------------------------------+--------------------------------------------------+
 | ``scan_in``, ``scan_out`` (shift) | 10 ns input and output delay in the 40 ns shift  |
 |                                   | period                                           |
 +-----------------------------------+--------------------------------------------------+
 | ``scan_en``, ``test_mode``        | held at 0 in the functional mode                 |
++-----------------------------------+--------------------------------------------------+
+| ``scan_en`` (shift, revision D)   | 0 to 10 ns input delay against both shift        |
+|                                   | clocks, which run in phase                       |
 +-----------------------------------+--------------------------------------------------+
 
 The Liberty models of the hand-off views are built without the driving
@@ -172,13 +179,17 @@ TopMetal1 pins as ideal sources, at the power of the workload run on the
 final netlist with extracted parasitics at the typical corner. The figures
 are given below.
 
-+-------------------------------+---------------------------------------------------------+---------------------------------------------------------+
-| figure                        | base revision, run R6                                   | changed revision, run R7                                |
-+===============================+=========================================================+=========================================================+
-| static IR drop, worst rail    | 0.079% (0.95 mV), run R6                                | 0.079% (0.95 mV), run R7                                |
-+-------------------------------+---------------------------------------------------------+---------------------------------------------------------+
-| power on the workload         | 73.8 mW, run R6                                         | 73.9 mW, run R7                                         |
-+-------------------------------+---------------------------------------------------------+---------------------------------------------------------+
++------------------------+----------+-----------------------------+------------------------+
+| revision               | run      | static IR drop, worst rail  | power on the workload  |
++========================+==========+=============================+========================+
+| base                   | R6       | 0.079% (0.95 mV)            | 73.8 mW                |
++------------------------+----------+-----------------------------+------------------------+
+| changed                | R7       | 0.079% (0.95 mV)            | 73.9 mW                |
++------------------------+----------+-----------------------------+------------------------+
+| C                      | R11      | 0.079% (0.95 mV)            | 73.9 mW                |
++------------------------+----------+-----------------------------+------------------------+
+| D, at 160 MHz          | R13      | 0.087% (1.04 mV)            | 81.7 mW                |
++------------------------+----------+-----------------------------+------------------------+
 
 4 Clocks
 ========
@@ -199,24 +210,25 @@ skew of each domain to 0.6 ns. The slow corner is 1.08 V and 125 C, the
 typical 1.20 V and 25 C, and the fast 1.32 V with the cells at -40 C and the
 SRAMs at -55 C, as the kit provides them.
 
-+----------------+--------+------------------------------------------+------------------------------------------+
-| clock          | corner | base revision, run R6 (ns)               | changed revision, run R7 (ns)            |
-+================+========+==========================================+==========================================+
-| ``clk_sample`` | slow   | 1.799 / 0.390                            | 1.801 / 0.388                            |
-+----------------+--------+------------------------------------------+------------------------------------------+
-| ``clk_sample`` | typ    | 1.118 / 0.237                            | 1.123 / 0.239                            |
-+----------------+--------+------------------------------------------+------------------------------------------+
-| ``clk_sample`` | fast   | 0.741 / 0.154                            | 0.742 / 0.154                            |
-+----------------+--------+------------------------------------------+------------------------------------------+
-| ``clk_fabric`` | slow   | 1.249 / 0.068                            | 1.256 / 0.072                            |
-+----------------+--------+------------------------------------------+------------------------------------------+
-| ``clk_fabric`` | typ    | 0.780 / 0.042                            | 0.784 / 0.046                            |
-+----------------+--------+------------------------------------------+------------------------------------------+
-| ``clk_fabric`` | fast   | 0.517 / 0.029                            | 0.517 / 0.031                            |
-+----------------+--------+------------------------------------------+------------------------------------------+
++----------------+--------+--------------------+--------------------+--------------------+
+| clock          | corner | base, R6 (ns)      | changed, R7 (ns)   | D, R13 (ns)        |
++================+========+====================+====================+====================+
+| ``clk_sample`` | slow   | 1.799 / 0.390      | 1.801 / 0.388      | 1.851 / 0.371      |
++----------------+--------+--------------------+--------------------+--------------------+
+| ``clk_sample`` | typ    | 1.118 / 0.237      | 1.123 / 0.239      | 1.157 / 0.226      |
++----------------+--------+--------------------+--------------------+--------------------+
+| ``clk_sample`` | fast   | 0.741 / 0.154      | 0.742 / 0.154      | 0.771 / 0.143      |
++----------------+--------+--------------------+--------------------+--------------------+
+| ``clk_fabric`` | slow   | 1.249 / 0.068      | 1.256 / 0.072      | 1.189 / 0.067      |
++----------------+--------+--------------------+--------------------+--------------------+
+| ``clk_fabric`` | typ    | 0.780 / 0.042      | 0.784 / 0.046      | 0.744 / 0.042      |
++----------------+--------+--------------------+--------------------+--------------------+
+| ``clk_fabric`` | fast   | 0.517 / 0.029      | 0.517 / 0.031      | 0.496 / 0.029      |
++----------------+--------+--------------------+--------------------+--------------------+
 
 Revision C has the changed revision's figures at every corner (run R9),
-since it keeps that clock tree.
+since it keeps that clock tree. Revision D has a tree of its own, built to
+the same targets.
 
 Note that the port budgets count from the mean arrival, which lies below
 the insertion delay by at most the skew. The constraints in the views
@@ -277,30 +289,30 @@ for the whole shift, as the shift constraints assume. An AND gate with
 ``scan_en`` stands at each end of every chain, so ``scan_out`` reads 0 and
 ``scan_in`` is ignored while ``scan_en`` is 0.
 
-The chain lengths of the three revisions are given below, from the stitch
-log of run R6 and the change logs of runs R7 and R9.
+The chain lengths of the four revisions are given below, from the stitch
+logs of runs R6 and R13 and the change logs of runs R7 and R9.
 
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| chain | clock          | base revision, run R6   | changed revision, run R7 | revision C, run R9      |
-+=======+================+=========================+==========================+=========================+
-| 0     | ``clk_sample`` | 989                     | 994                      | 994                     |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| 1     | ``clk_sample`` | 989                     | 994                      | 994                     |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| 2     | ``clk_sample`` | 989                     | 994                      | 994                     |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| 3     | ``clk_sample`` | 989                     | 994                      | 994                     |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| 4     | ``clk_sample`` | 989                     | 993                      | 993                     |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| 5     | ``clk_sample`` | 989                     | 993                      | 993                     |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| 6     | ``clk_sample`` | 989                     | 993                      | 993                     |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| 7     | ``clk_fabric`` | 552                     | 568                      | 568                     |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
-| total |                | 7,475                   | 7,523                    | 7,523                   |
-+-------+----------------+-------------------------+--------------------------+-------------------------+
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| chain | clock          | base revision, run R6   | changed revision, run R7 | revision C, run R9      | revision D, run R13     |
++=======+================+=========================+==========================+=========================+=========================+
+| 0     | ``clk_sample`` | 989                     | 994                      | 994                     | 993                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| 1     | ``clk_sample`` | 989                     | 994                      | 994                     | 994                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| 2     | ``clk_sample`` | 989                     | 994                      | 994                     | 993                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| 3     | ``clk_sample`` | 989                     | 994                      | 994                     | 994                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| 4     | ``clk_sample`` | 989                     | 993                      | 993                     | 993                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| 5     | ``clk_sample`` | 989                     | 993                      | 993                     | 994                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| 6     | ``clk_sample`` | 989                     | 993                      | 993                     | 994                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| 7     | ``clk_fabric`` | 552                     | 568                      | 568                     | 568                     |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
+| total |                | 7,475                   | 7,523                    | 7,523                   | 7,523                   |
++-------+----------------+-------------------------+--------------------------+-------------------------+-------------------------+
 
 The ECO places each new flop in the shortest chain of its clock, ahead of a
 nearby scan flop, and revision C moves one spare flop to another link of
@@ -319,6 +331,15 @@ R9). A tester must change ``scan_en`` at least that long before the next
 rising edge of ``clk_sample``, and the usual practice of changing it at the
 falling edge of a 40 ns shift clock meets this.
 
+Revision D disables both ``u_bg_ram`` and ``u_win_ram`` while ``scan_en``
+is 1, so both clocks shift in phase, and its shift constraints time the two
+clocks together with ``scan_en`` as an input. The tester may change
+``scan_en`` from 0 to 10 ns after the mean clock arrival of a shift edge,
+against either clock (Porirua-DPP Specification, section 14.2). Sign-off
+times the tree to every scan-enable pin, clock-gate test enable and SRAM
+enable for setup and hold at the three corners (run R13), and the timed
+shift toggles ``scan_en`` around eight captures, as in revision C.
+
 Capture cycles load the registers from the block's logic, and can write
 both tables in every revision. The window and background tables must
 therefore be loaded again after a scan test, before the block is started.
@@ -326,41 +347,52 @@ therefore be loaded again after a scan test, before the block is started.
 7 Revisions
 ===========
 
-The three revisions have the same ports and register map. The changed
+The four revisions have the same ports and register map. The changed
 revision adds the hard-target rule of the classifier and the field that
-sets it, and revision C makes three corrections in metal on the changed
-revision. They are listed below.
+sets it, revision C makes three corrections in metal on the changed
+revision, and revision D builds revision C's function again at 160 MHz.
+They are listed below.
 
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
-| item                           | base revision            | changed revision            | revision C                  |
-+================================+==========================+=============================+=============================+
-| ``ID`` at N = 256              | 0x4450_0801              | 0x4450_0801                 | 0x4450_0803                 |
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
-| ``CLASSIFY`` bits 15:8         | read 0, writes ignored   | ``HT_LEVEL``, read-write,   | as the changed revision     |
-| (``HT_LEVEL``)                 |                          | reset 0                     |                             |
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
-| narrow run (width below        | always rejected          | rejected only when its peak | as the changed revision     |
-| ``MIN_WIDTH``)                 |                          | byte reaches ``HT_LEVEL``   |                             |
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
-| configuration word             | 120 bits                 | 128 bits, ``HT_LEVEL`` in   | as the changed revision     |
-|                                |                          | 127:120                     |                             |
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
-| ``u_bg_ram`` in scan shift     | enabled by its logic     | enabled by its logic        | held disabled               |
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
-| timed shift                    | ``clk_fabric`` 20 ns     | ``clk_fabric`` 20 ns late   | clocks in phase             |
-|                                | late                     |                             |                             |
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
-| cells against the base         |                          | 195 added                   | 195 added, 3 more spares    |
-|                                |                          |                             | wired, same places          |
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
-| sign-off configuration         | ``dpp-base``             | ``dpp-eco``                 | ``dpp-metal``               |
-+--------------------------------+--------------------------+-----------------------------+-----------------------------+
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| item                           | base revision            | changed revision            | revision C                  | revision D                  |
++================================+==========================+=============================+=============================+=============================+
+| ``ID`` at N = 256              | 0x4450_0801              | 0x4450_0801                 | 0x4450_0803                 | 0x4450_0804                 |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| ``clk_sample``                 | 6.944 ns                 | 6.944 ns                    | 6.944 ns                    | 6.25 ns                     |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| ``CLASSIFY`` bits 15:8         | read 0, writes ignored   | ``HT_LEVEL``, read-write,   | as the changed revision     | as the changed revision     |
+| (``HT_LEVEL``)                 |                          | reset 0                     |                             |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| narrow run (width below        | always rejected          | rejected only when its peak | as the changed revision     | as the changed revision     |
+| ``MIN_WIDTH``)                 |                          | byte reaches ``HT_LEVEL``   |                             |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| configuration word             | 120 bits                 | 128 bits, ``HT_LEVEL`` in   | as the changed revision     | as the changed revision     |
+|                                |                          | 127:120                     |                             |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| ``u_bg_ram`` in scan shift     | enabled by its logic     | enabled by its logic        | held disabled               | held disabled               |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| ``u_win_ram`` in scan shift    | enabled by its logic     | enabled by its logic        | enabled by its logic        | held disabled               |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| ``scan_en`` in the shift       | held at 1                | held at 1                   | held at 1                   | timed, 0 to 10 ns           |
+| constraints                    |                          |                             |                             |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| timed shift                    | ``clk_fabric`` 20 ns     | ``clk_fabric`` 20 ns late   | clocks in phase             | clocks in phase             |
+|                                | late                     |                             |                             |                             |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| cells against the base         |                          | 195 added                   | 195 added, 3 more spares    | built again on every        |
+|                                |                          |                             | wired, same places          | layer, 1,008 spare cells    |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
+| sign-off configuration         | ``dpp-base``             | ``dpp-eco``                 | ``dpp-metal``               | ``dpp160``                  |
++--------------------------------+--------------------------+-----------------------------+-----------------------------+-----------------------------+
 
 Bits 7:0 of ``ID`` hold a revision code (Porirua-DPP Interface, section 3).
-Revision C reads 0x03, and the base and changed revisions both read 0x01.
+Revision D reads 0x04 and revision C 0x03, and the base and changed
+revisions both read 0x01. Software tells the 160 MHz part by this code, and
+sets ``VEL_SCALE`` for its 625 kHz bins (Porirua-DPP Specification, section
+14.1).
 With ``HT_LEVEL`` at its reset value of 0 the changed revision behaves as
 the base revision, so software that never writes the field sees the base
-rule in all three. Software that finds code 0x01 tells the base and changed
+rule in all four. Software that finds code 0x01 tells the base and changed
 revisions apart by writing a nonzero level to ``CLASSIFY`` while the block is
 stopped (``CTRL.run`` 0 and ``STATUS.stopped`` 1) and reading it back. Bits
 15:8 return the level in the changed revision and 0 in the base revision.
@@ -396,6 +428,23 @@ the normalizer, the wind fit and the SRAM inputs have no spare cells near
 them, so a fix there would need a change of the base layers. This is listed
 in section 9.
 
+7.2 Spare cells of revision D
+-----------------------------
+
+Revision D places 84 spare groups over the whole standard-cell area, 44 in
+the lower band, 39 in the upper band and one beside the middle row, on
+places between x = 40 and 2,205 um and y = 21 and 1,378 um (run R13). A
+group holds one spare flop and one each of NAND2, NOR2, INV, AND2, OR2,
+XNOR2, A21OI and O21AI, with every input tied low by the group's three tie
+cells. Each spare flop is clocked on a leaf of the nearest register's clock,
+80 on ``clk_sample`` and 4 on ``clk_fabric``, and is on no chain. The 1,008
+spare cells are 1.60% of the standard cells. Every placed cell, fill
+included, lies within 186.7 um (Manhattan, centre to centre) of a free spare
+flop and of a free spare of each gate type (Porirua-DPP Specification,
+section 14.4), so a later metal-only change of revision D can reach any
+part of the design. Its names are ``spare_gNNN_0`` (the flop) to
+``spare_gNNN_8``, with ties ``spare_gNNN_tie0`` to ``tie2``.
+
 8 Hand-off views
 ================
 
@@ -403,9 +452,12 @@ in section 9.
 to ``build/base/``. The changed revision is built from a patched copy of
 the sources with ``make eco-src`` followed by
 ``make -C build/eco-src gds views VARIANT=eco``, which writes to
-``build/eco/``. ``make signoff`` builds both revisions to GDS and
+``build/eco/``. Revision C is built in ``build/metal-src`` with
+``VARIANT=metal`` and revision D in ``build/d160-src`` with
+``VARIANT=d160 CONFIG=signoff/dpp160.toml``, after ``make metal-src`` and
+``make d160-src``. ``make signoff`` builds all four revisions to GDS and
 views and signs them off. The files of each revision are listed below, with
-``<revision>`` standing for ``base`` or ``eco``.
+``<revision>`` standing for ``base``, ``eco``, ``metal`` or ``d160``.
 
 +---------------------------------------------+----------------------------------------------------------+
 | file                                        | content                                                  |
@@ -481,23 +533,38 @@ The weaknesses below are known from the run records and are left open.
 |                                           | ``save_sum[4]``, and the path from ``save_sum[0]`` is now  |
 |                                           | the worst of ``clk_sample``.                               |
 +-------------------------------------------+------------------------------------------------------------+
-| ``scan_en`` reaches the enable of         | The shift SDC holds ``scan_en`` at 1, so the timed shift's |
-| ``u_bg_ram`` in revision C, and no        | SDF gives its buffer tree no delay. The metal stage times  |
-| sign-off mode times that path.            | the path from the port (4.04 ns at slow), and section 6    |
-|                                           | gives the tester's rule.                                   |
+| ``scan_en`` reaches the enable of         | The shift SDC of revisions A to C holds ``scan_en`` at 1,  |
+| ``u_bg_ram`` in revision C, and no        | so the timed shift's SDF gives its buffer tree no delay.   |
+| sign-off mode of revisions A to C times   | The metal stage times the path from the port (4.04 ns at   |
+| that path.                                | slow), and section 6 gives the tester's rule. Revision D   |
+|                                           | times ``scan_en`` in shift (run R13).                      |
 +-------------------------------------------+------------------------------------------------------------+
-| Spare cells stand only near the           | A metal-only fix elsewhere, in the FFT, the accumulator,   |
-| classifier and the register file          | the normalizer, the wind fit or at the SRAM inputs, would  |
-| (section 7.1).                            | need a change of the base layers.                          |
+| Spare cells of revisions A to C stand     | A metal-only fix elsewhere, in the FFT, the accumulator,   |
+| only near the classifier and the register | the normalizer, the wind fit or at the SRAM inputs, would  |
+| file (section 7.1).                       | need a change of the base layers. Revision D has spares    |
+|                                           | over the whole core (section 7.2).                         |
 +-------------------------------------------+------------------------------------------------------------+
-| ``u_win_ram`` is not disabled in shift.   | Its write port is also driven from ``clk_fabric``. The     |
-|                                           | in-phase timed shift of revision C found no violation at   |
+| ``u_win_ram`` is not disabled in shift in | Its write port is also driven from ``clk_fabric``. The     |
+| revisions A to C.                         | in-phase timed shift of revision C found no violation at   |
 |                                           | it, but only its long wires keep it out of the hold        |
-|                                           | window, and no report gives that margin.                   |
+|                                           | window, and no report gives that margin. Revision D        |
+|                                           | disables it and times that hold in shift.                  |
 +-------------------------------------------+------------------------------------------------------------+
 | The equivalence check holds ``scan_en``   | The shift paths are checked by the scan shift simulation   |
 | at 0 and does not judge glitches or       | only, and the crossings by the crossing check.             |
 | crossings.                                |                                                            |
++-------------------------------------------+------------------------------------------------------------+
+| The verdict of the timed shift lets as    | The simulator leaves such wires out of its count of        |
+| many SDF rows go unapplied as the file    | applied rows, and its log does not name the rows it left   |
+| has wires into ports with delays under    | out. In revision D 44 of 154,992 rows were left out, with  |
+| 0.5 ps (revision D).                      | 89 such wires in the file (run R13), and 35 of them were   |
+|                                           | traced to the AHB and interrupt outputs. A row left out    |
+|                                           | elsewhere would pass only while the count stays within.    |
++-------------------------------------------+------------------------------------------------------------+
+| The spare check of revision D measures    | A spare used by a later change is no longer free, and the  |
+| from cell centres and counts a spare free | check then measures to the next one. The reach of a spare  |
+| by its tied inputs and unloaded output.   | gate to a real pin also depends on the wire it must drive, |
+|                                           | as revision C showed (section 7.1).                        |
 +-------------------------------------------+------------------------------------------------------------+
 | The four-state simulation covers only the | Each reset alone and resets in mid-traffic are covered by  |
 | power-up with both resets together.       | the two-state testbench only, and the shift mode by the    |

@@ -205,6 +205,8 @@ register map gives the base revision.
 +-------------------------------+---------------+----------------+-------------------------+
 | C (metal-only change)         | 0x03          | 0x4450_0803    | read-write              |
 +-------------------------------+---------------+----------------+-------------------------+
+| D (160 MHz speed grade)       | 0x04          | 0x4450_0804    | read-write              |
++-------------------------------+---------------+----------------+-------------------------+
 
 The base and changed revisions share code 0x01, so software tells them apart
 by writing a nonzero ``HT_LEVEL`` while the block is stopped and reading it

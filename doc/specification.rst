@@ -1357,3 +1357,144 @@ activity for power, and prints the figures below.
 
 The other runs are background, ahb, stall, reset_sample, reset_fabric,
 reset_both, bins, marks, revolutions and classify.
+
+14 Speed grade at 160 MHz
+=========================
+
+Revision D serves a second part whose ADC runs at 160 MSPS. It has the
+function of revision C and is built again on every layer with ``clk_sample``
+at 6.25 ns. Every other target is that of the 144 MHz part: ``clk_fabric``
+at 10 ns, scan shift at 40 ns, the uncertainties, the 5% OCV, the corners,
+the port budgets in ns, insertion delay and skew, static IR drop, the layers,
+the cell ceiling and the outline goal. Revision D keeps the die, the core,
+the macro rows and the pin positions of the base revision, so the chip takes
+either part in the same place. The differences from revision C are listed
+below.
+
++--------------------------------+----------------------------------------------------------+
+| item                           | revision D                                               |
++================================+==========================================================+
+| ``clk_sample``                 | 6.25 ns (160 MHz), crossing bound 6.25 ns                |
++--------------------------------+----------------------------------------------------------+
+| ``ID`` bits 7:0                | revision code 0x04, so ``ID`` reads 0x4450_0804 at       |
+|                                | N = 256 (Porirua-DPP Interface, section 3)               |
++--------------------------------+----------------------------------------------------------+
+| ``u_win_ram`` in scan shift    | memory enable held low while ``scan_en`` is 1, as that   |
+|                                | of ``u_bg_ram``                                          |
++--------------------------------+----------------------------------------------------------+
+| ``scan_en`` in shift           | timed as an input from the tester (section 14.2)         |
++--------------------------------+----------------------------------------------------------+
+| spare cells                    | groups over the whole standard-cell area (section 14.4)  |
++--------------------------------+----------------------------------------------------------+
+| layout                         | built again from the RTL, not changed from another       |
+|                                | revision's database                                      |
++--------------------------------+----------------------------------------------------------+
+
+14.1 Bin width and velocity scale
+---------------------------------
+
+The bin width is the sample rate over N, 625 kHz at N = 256 (562.5 kHz in
+the 144 MHz part). At 1.55 um one bin is 48.4375 cm/s. The velocity formula
+of section 2.9 is unchanged, and ``VEL_SCALE`` absorbs the bin width: for a
+velocity unit of 1 cm/s it is 256 times the bin in cm/s, 12,400 in revision
+D and 11,160 in the 144 MHz part. The function of every unit, the latencies
+and the record formats are those of revision C, so the reference model and
+the testbench serve both parts.
+
+Only the two gated SRAMs of section 14.2 differ in the RTL. Every output
+still goes straight into a capture flop at its macro, and no register
+stage was added, because one would change the latencies that the reference
+model fixes.
+
+14.2 Scan enable and the SRAMs in shift
+---------------------------------------
+
+The memory enables of ``u_win_ram`` and ``u_bg_ram`` are held low while
+``scan_en`` is 1. Both SRAMs take their write data from ``clk_fabric``
+registers, which shift in their hold window when the clocks shift in phase,
+and the gate keeps both memories idle for the whole shift. With both gated,
+the tester runs both clocks in phase.
+
+In the shift mode of revision D, ``scan_en`` is timed as an input from the
+tester rather than held at 1, and ``test_mode`` stays held at 1. The shift
+constraints time both clocks together, because the tester drives them in
+phase from one source, so the paths between the domains are checked for
+setup and hold at 40 ns. The budget of ``scan_en`` is given below. It
+counts from the mean clock arrival at the registers, as every port budget
+does, and holds against both clocks.
+
++----------------------+----------------+----------------+------------------------------------------+
+| port                 | input, min     | input, max     | reaches                                  |
++======================+================+================+==========================================+
+| ``scan_en``          | 0 ns           | 10 ns          | every scan-enable pin, every clock-gate  |
+|                      |                |                | test enable, the enables of ``u_win_ram``|
+|                      |                |                | and ``u_bg_ram``, and the scan-out gates |
++----------------------+----------------+----------------+------------------------------------------+
+
+The layout stages see only the earliest change of ``scan_en`` and keep hold
+between the clocks, so that hold repair covers the ``scan_en`` tree and the
+in-phase paths between the domains. In functional mode ``scan_en`` is 0.
+
+14.3 SRAM read path at 6.25 ns
+------------------------------
+
+The budget of section 10.1, derived again at 6.25 ns, leaves nothing for the
+output wire, as the table below shows for the 256x32 two-port macro.
+
++--------------------------------------------------+--------------+--------------+
+| item (ns)                                        | typical      | table max    |
++==================================================+==============+==============+
+| period                                           | 6.25         | 6.25         |
++--------------------------------------------------+--------------+--------------+
+| setup uncertainty                                | -0.21        | -0.21        |
++--------------------------------------------------+--------------+--------------+
+| clock to output, with 5% derate (5.34 or 5.57)   | -5.61        | -5.85        |
++--------------------------------------------------+--------------+--------------+
+| scan flop setup                                  | -0.32        | -0.32        |
++--------------------------------------------------+--------------+--------------+
+| 5% derate on 2.7 ns of clock, less common path   | -0.27        | -0.27        |
++--------------------------------------------------+--------------+--------------+
+| left for the output wire                         | -0.16        | -0.40        |
++--------------------------------------------------+--------------+--------------+
+
+The read closes through three terms that the table takes at their worst.
+The macro clock pins are driven by leaf buffers with a slew well under the
+table's 0.19 ns, which shortens the clock-to-output time. The clock derate
+applies only below the point where the launch and capture clocks part, and
+the common path returns the rest. The tree gives the macro clock pins an
+earlier arrival than the capture flops, within the 0.6 ns skew limit.
+Every output net therefore stays unbuffered and short, from the macro pin
+straight to its capture flop, and the read of each macro is reported at
+sign-off (Porirua-DPP run record R13).
+
+14.4 Spare cells
+----------------
+
+Revision D places spare groups over the whole standard-cell area, so that a
+later metal-only change can reach any cell. A group holds one spare flop
+(``sg13g2_sdfrbpq_1``) and one of each spare gate type that the change scripts use
+(``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_and2_1``,
+``sg13g2_or2_1``, ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1`` and
+``sg13g2_o21ai_1``), with every input tied low through tie cells of its own
+group, each tie driving at most eight inputs. A spare flop takes the clock of
+the nearest register that the clock port drives directly, and joins the leaf
+of that register's tree.
+
+The rules are given below.
+
++--------------------------------------------+----------------------------------------------+
+| rule                                       | value                                        |
++============================================+==============================================+
+| distance from every placed standard cell   | at most 200 um, Manhattan, centre to centre  |
+| to a free spare flop and to a free spare   |                                              |
+| of each gate type                          |                                              |
++--------------------------------------------+----------------------------------------------+
+| spare cells, ties included, against all    | at most 2%                                   |
+| standard cells other than fill             |                                              |
++--------------------------------------------+----------------------------------------------+
+
+The groups stand on the fewest places whose Manhattan reach of 170 um covers
+free row points sampled every 10 um along the rows and every third row, the
+end rows and row ends included. The 30 um left to the 200 um limit covers the
+sample step, a group's own spread and the moves of legal placement.
+``scripts/check_spares.py`` measures both rules on the final layout.
