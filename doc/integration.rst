@@ -130,11 +130,12 @@ left to the chip, which must run the kit's density rules on the merged GDS
 with the block in place.
 
 Run R8 ran those rules on the block alone, on the final GDS of the base and
-changed revisions (``make density``). Every marker is of a minimum density,
-which fill can raise, and no rule of maximum density or of any other kind
-failed. The chip's fill over the block must therefore meet the rules below.
-The block's own densities are given for the base revision, and the changed
-revision's differ by at most 0.2 points.
+changed revisions (``make density``), and run R14 on those of revisions C
+and D. Every marker is of a minimum density, which fill can raise, and no
+rule of maximum density or of any other kind failed. The chip's fill over
+the block must therefore meet the rules below. The block's own densities
+are given for the base revision, and those of the other revisions follow
+the table.
 
 +--------------------+------------------------------------------+----------------+-----------------------------+
 | rule               | requirement                              | block alone    | markers                     |
@@ -157,6 +158,29 @@ revision's differ by at most 0.2 points.
 | TM1.c, TM2.c       | TopMetal1 and TopMetal2, global, at      | 5.6% and 0%    | whole die, each layer       |
 |                    | least 25%                                |                |                             |
 +--------------------+------------------------------------------+----------------+-----------------------------+
+
+The densities of the four revisions are compared below. Revision C
+differs from the changed revision in 14 nets, and revision D was built
+again, so its figures differ from the base by less than one point.
+
++--------------------+----------------+----------------+----------------+----------------+
+| figure             | base, R8       | changed, R8    | C, R14         | D, R14         |
++====================+================+================+================+================+
+| Activ, global      | 33.3%          | 33.3%          | 33.3%          | 33.4%          |
++--------------------+----------------+----------------+----------------+----------------+
+| Metal1, global     | 25.7%          | 25.7%          | 25.7%          | 25.9%          |
++--------------------+----------------+----------------+----------------+----------------+
+| Metal2 to Metal5,  | 12.8%, 15.5%,  | 12.8%, 15.6%,  | 12.8%, 15.6%,  | 12.7%, 15.3%,  |
+| global             | 12.3%, 10.6%   | 12.4%, 10.8%   | 12.4%, 10.8%   | 12.5%, 10.9%   |
++--------------------+----------------+----------------+----------------+----------------+
+| TopMetal1, global  | 5.6%           | 5.6%           | 5.6%           | 5.6%           |
++--------------------+----------------+----------------+----------------+----------------+
+| Metal1 windows     | 4, lowest      | 4, lowest      | 4, lowest      | 4, lowest      |
+| under 25%          | 22.0%          | 22.0%          | 22.0%          | 21.9%          |
++--------------------+----------------+----------------+----------------+----------------+
+| Metal2 to Metal5,  | 6.0%, 7.4%,    | 6.0%, 7.5%,    | 6.0%, 7.5%,    | 5.8%, 6.7%,    |
+| lowest window      | 4.0%, 3.2%     | 4.0%, 3.3%     | 4.0%, 3.3%     | 4.1%, 3.6%     |
++--------------------+----------------+----------------+----------------+----------------+
 
 The windows step by 400 um from the die's lower left corner, the last of
 each row and column ending at the die's edge, so the die holds 15 of them.
@@ -514,8 +538,8 @@ The weaknesses below are known from the run records and are left open.
 | tool.                                     | chip.                                                      |
 +-------------------------------------------+------------------------------------------------------------+
 | The block has no metal fill and fails the | Every marker is a minimum density that the chip's fill     |
-| kit's minimum density rules alone (run    | must meet over the block (section 3.2). The release runs   |
-| R8).                                      | do not check density.                                      |
+| kit's minimum density rules alone (runs   | must meet over the block (section 3.2). The release runs   |
+| R8 and R14).                              | do not check density.                                      |
 +-------------------------------------------+------------------------------------------------------------+
 | In the base and changed revisions, data   | The shift constraints leave this crossing untimed, and the |
 | of ``clk_fabric`` reaches the write port  | timed scan shift of these revisions runs with              |
@@ -524,7 +548,7 @@ The weaknesses below are known from the run records and are left open.
 | and R7).                                  | the SRAM in shift and shifts in phase (section 6).         |
 +-------------------------------------------+------------------------------------------------------------+
 | The release runs leave out the kit's      | ``make drc-full`` runs the whole deck on each revision's   |
-| extra DRC rules above 10,000 cells.       | GDS (runs R8 and R11), and every release runs it.          |
+| extra DRC rules above 10,000 cells.       | GDS (runs R8, R11 and R14), and every release runs it.     |
 +-------------------------------------------+------------------------------------------------------------+
 | The changed revision's ECO picks a chain  | Its spare flop on ``save_sum[2]`` of the wind fit's        |
 | link by distance and chain length, not by | multiplier cost that path 0.33 ns in run R7. Revision C    |

@@ -1493,8 +1493,10 @@ The rules are given below.
 | standard cells other than fill             |                                              |
 +--------------------------------------------+----------------------------------------------+
 
-The groups stand on the fewest places whose Manhattan reach of 170 um covers
-free row points sampled every 10 um along the rows and every third row, the
-end rows and row ends included. The 30 um left to the 200 um limit covers the
+The groups stand on free row points sampled every 10 um along the rows and
+every third row, the end rows and row ends included. Each group in turn
+takes the point whose Manhattan reach of 170 um covers the most points not
+yet covered, until every point is covered, and a group whose points the
+others cover is then dropped. The 30 um left to the 200 um limit covers the
 sample step, a group's own spread and the moves of legal placement.
 ``scripts/check_spares.py`` measures both rules on the final layout.

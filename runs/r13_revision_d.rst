@@ -33,6 +33,12 @@ release run R14 compares them.
    SIGNOFF FAIL dpp160 (not signed off): 28 passed; failed: record; not applicable: lock, frozen,
             rebuilt, levels, faults
 
+The testbench passed all twelve runs at 6.25 ns, the ahb and reset_both
+runs at 6.2496 ns to sweep the phase between the clocks. Coverage reached
+99.3% of lines and 97.6% of branches, and the mutants check caught 30 of 30
+mutants and 18 of 20 in control logic. The two survivors are mutants 92 and
+102, the same as the base revision's (``runs/r3_mutants.rst``).
+
 Every own check passed: the floorplan and chain checks on the final
 layout, the kept outline (die, 543 rows, eight SRAM places and 214 pins as
 the base's), the clock trees at three corners, TopMetal2 empty, the scan
@@ -48,8 +54,16 @@ of the shift, the four-state runs and the spare check.
    spares: worst distance 186.7 um to a free sg13g2_nor2_1 (cell FILLER_359_3611 at 1765.4, 1377.8)
    PASS  spares/share           1.60% of standard cells, limit 2%
    scan: u_win_ram A_MEN checked at 2275 clk_sample edges in shift, 0 high
+   scan: u_bg_ram A_MEN checked at 2275 clk_sample edges in shift, 0 high
    scan-sim-sdf fast: 154948 of 154992 wires applied, 91 zero wires into ports
    scan-sim-sdf fast: PASS
+
+The spare check and the outline check were each seen to fail on another
+layout first. On revision C's final layout the spare check fails with a
+worst distance of 2,358.1 um, and on the base's it fails with 2,061.7 um,
+because their spares stand near the classifier and the register file
+alone. The outline check fails on the base's floorplan stage, before its
+macros and pins are placed, and on attempt T1 of run R12.
 
 2 Timing
 ========

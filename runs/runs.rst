@@ -40,6 +40,11 @@ From R4 on, WNS is the sign-off run's worst setup slack over both clocks,
 hold the worst hold slack over both modes and corners, and DRC the count of
 the kit's decks. R8 ran the whole deck with the extra rules on the GDS of
 R6 and R7, and R11 on the three GDS files of release 1.1. R12 and R13 are
-revision D at 6.25 ns, whose WNS sample is at that period. R10 was the first
+revision D at 6.25 ns, whose WNS sample is at that period. The rows of
+revision C in ``runs/signoff.csv`` were first written on the layout of an
+earlier plan (commit acc0ab0). They were renewed by ``make record`` on the
+released layout of revision C (final DEF 79c01648794fa88fede2d873f5552c37)
+with no change to the design, and moved by less than 1 ps of slack and
+0.01 mW. R10 was the first
 release run of revision C, which failed an own check. R11 gives the worst of
 its three revisions.
