@@ -30,6 +30,7 @@ R10  f4cc4f8  own checks     +0.712      +0.560      0.000   +0.108  0         -
 R11  d52160e  release 1.1    +0.568      +0.560      0.000   +0.108  0         0    --         --      ``r11_release.rst``
 R12  24d9586  D placement    +0.067      +1.095      0.000   --      --        --   1,582,665  58,105  ``r12_trial_160.rst``
 R13  24d9586  D sign-off     +0.210      +1.004      0.000   +0.117  0         0    1,648,317  63,125  ``r13_revision_d.rst``
+R14  fe43070  release 1.2    +0.210      +0.560      0.000   +0.108  0         0    --         --      ``r14_release.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
@@ -47,4 +48,5 @@ released layout of revision C (final DEF 79c01648794fa88fede2d873f5552c37)
 with no change to the design, and moved by less than 1 ps of slack and
 0.01 mW. R10 was the first
 release run of revision C, which failed an own check. R11 gives the worst of
-its three revisions.
+its three revisions, and R14 of its four, with revision D's sample clock at
+6.25 ns.
