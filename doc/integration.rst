@@ -585,6 +585,13 @@ The weaknesses below are known from the run records and are left open.
 |                                           | traced to the AHB and interrupt outputs. A row left out    |
 |                                           | elsewhere would pass only while the count stays within.    |
 +-------------------------------------------+------------------------------------------------------------+
+| Revision D's SRAM reads close only        | No check of the project bounds those terms before routing. |
+| through the macros' low clock slew, the   | Sign-off times every read on the routed layout, and the    |
+| clock pessimism of the common path and    | worst has +0.210 ns (run R13), so a change that loads an   |
+| their unbuffered output nets              | SRAM output or slows a macro's clock shows only there.     |
+| (Porirua-DPP Specification, section       |                                                            |
+| 14.3).                                    |                                                            |
++-------------------------------------------+------------------------------------------------------------+
 | The spare check of revision D measures    | A spare used by a later change is no longer free, and the  |
 | from cell centres and counts a spare free | check then measures to the next one. The reach of a spare  |
 | by its tied inputs and unloaded output.   | gate to a real pin also depends on the wire it must drive, |
