@@ -17,7 +17,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 .PHONY: small-src small-bench small-place
 .PHONY: early ci signoff record layouts-base-eco-metal layouts-d160-lp layouts-small
 .PHONY: drc-full density clean help
-.PHONY: power-test spare-plan-test
+.PHONY: power-test spare-plan-test build-lock-test build-lock-hold
 
 all: place
 
@@ -29,6 +29,7 @@ help:
 	@echo "gate-activity  revision E's clock gate enables against their units' activity, and two faulty copies"
 	@echo "power-test  the power breakdown script on a small input and on broken ones"
 	@echo "spare-plan-test  the spare plan against sample order and sort ties"
+	@echo "build-lock-test  a second make in one build folder stops, and a faulty lock"
 	@echo "eco-src   patched copy of the sources for the functional change"
 	@echo "eco-bench run the testbench on the patched copy"
 	@echo "metal-src, metal-bench   the same for revision C"
@@ -67,6 +68,27 @@ spare-plan-test:
 
 power-test:
 	$(PYTHON) tests/power_breakdown/test_power_breakdown.py
+
+# A second make in one build folder stops, then a copy of the lock that
+# never sees the first, which the same test must catch
+BUILD_LOCK_FAULT_DIR := $(BUILD)/build_lock_fault
+HOLD                 ?= 6
+
+build-lock-test:
+	$(PYTHON) tests/build_lock/check_build_lock.py
+	@rm -rf $(BUILD_LOCK_FAULT_DIR) && mkdir -p $(BUILD_LOCK_FAULT_DIR)
+	@sed 's/and holder\["pid"\] not in chain:/and False:/' scripts/build_lock.py > $(BUILD_LOCK_FAULT_DIR)/build_lock.py
+	@cmp -s scripts/build_lock.py $(BUILD_LOCK_FAULT_DIR)/build_lock.py \
+		&& { echo "build-lock fault: the holder test was not found"; exit 1; } || true
+	@if $(PYTHON) tests/build_lock/check_build_lock.py --lock-script $(BUILD_LOCK_FAULT_DIR)/build_lock.py \
+			> $(BUILD_LOCK_FAULT_DIR)/test.log 2>&1; then \
+		echo "build-lock fault: a lock that never sees the first make passed"; exit 1; fi
+	@grep -m1 "FAIL second make in the same folder" $(BUILD_LOCK_FAULT_DIR)/test.log \
+		|| { echo "build-lock fault: the test failed for another reason"; cat $(BUILD_LOCK_FAULT_DIR)/test.log; exit 1; }
+
+build-lock-hold:
+	@$(MAKE) --no-print-directory help > /dev/null && echo "nested make ran"
+	@sleep $(HOLD)
 
 # Revision E's delay rows, run in its patched copy, which holds them
 FFT_DELAY_DIR       := $(BUILD)/fft_delay
@@ -280,6 +302,7 @@ include flow/flow.mk
 ci:
 	$(MAKE) power-test
 	$(MAKE) spare-plan-test
+	$(MAKE) build-lock-test
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) eco-bench
 	$(MAKE) metal-bench

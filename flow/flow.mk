@@ -31,6 +31,14 @@ REPORTS       := $(LAYOUT)/reports
 PLACED        := $(LAYOUT)/6_3_place
 FINAL         := $(FLOW_BUILD)/final
 
+# A second make in this build folder stops here, because two would race
+# on its stamps and checksum files. Makes that the first one started run.
+BUILD_LOCK_SCRIPT ?= scripts/build_lock.py
+BUILD_LOCK        := $(shell $(PYTHON) $(BUILD_LOCK_SCRIPT) $(FLOW_BUILD))
+ifneq ($(BUILD_LOCK),ok)
+$(error build lock: $(BUILD_LOCK))
+endif
+
 export PDK_REF PLATFORM_DIR TECH_LEF CELL_LEF SRAM_MACROS SRAM_LEFS SLOW_LIBS FAST_LIBS
 export TOP SDC PLACE_SITE TIE_CELLS THREADS REPORTS
 export MACRO_CHANNEL MACRO_HALO MACRO_PIN_HALO UPPER_BAND_UNITS MIDDLE_ROW_Y MIDDLE_CHANNEL MIDDLE_EAST_PASSAGE \
