@@ -58,3 +58,94 @@ foreach side {max min} {
             [expr {$side eq "max" ? "setup" : "hold"}] [expr {[$path slack] * 1e9}] [$path path_group_name]]
     }
 }
+
+# ---------------------------------------------------------------------------
+# Port figures
+# ---------------------------------------------------------------------------
+
+# Setup and hold at each input, and the latest and earliest clock-to-output
+# at each output, over every path of the port, for the read-back of the
+# views at a stand-in top. Both clocks rise at 0, so an output's arrival is
+# its clock-to-output. Each slack is also given without the credit for
+# clock reconvergence pessimism between the budget's reference pin and the
+# register, which a top cannot see. A dash marks a port with no timed path.
+proc port_figures {ends side direction} {
+    if {$ends eq ""} {
+        return {- - -}
+    }
+    set arrival {}
+    set slack {}
+    set uncredited {}
+    foreach end $ends {
+        if {$direction eq "input"} {
+            set at [[lindex [$end points] 0] arrival]
+        } else {
+            set at [$end data_arrival_time]
+        }
+        if {$arrival eq "" || ($side eq "max" ? $at > $arrival : $at < $arrival)} {
+            set arrival $at
+        }
+        if {$slack eq "" || [$end slack] < $slack} {
+            set slack [$end slack]
+        }
+        set without [expr {[$end slack] - abs([$end crpr])}]
+        if {$uncredited eq "" || $without < $uncredited} {
+            set uncredited $without
+        }
+    }
+    set figures {}
+    foreach value [list $arrival $slack $uncredited] {
+        lappend figures [format "%.4f" [expr {$value * 1e9}]]
+    }
+    return $figures
+}
+
+proc path_clock {end} {
+    if {[catch {get_name [$end startpoint_clock]} name]} {
+        return "-"
+    }
+    return $name
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+set port_names {}
+foreach port [get_ports *] {
+    lappend port_names [get_full_name $port]
+}
+
+set figures [open ${stem}_$corner.ports.rpt w]
+puts $figures "# port figures, corner $corner, times in ns"
+puts $figures "# input  port clock setup_arrival setup_slack setup_slack_without_crpr\
+    hold_arrival hold_slack hold_slack_without_crpr"
+puts $figures "# output port clock max_clock_to_output setup_slack setup_slack_without_crpr\
+    min_clock_to_output hold_slack hold_slack_without_crpr"
+foreach port [lsort -dictionary $port_names] {
+    if {$port in $clock_ports} {
+        puts $figures "clock $port"
+        continue
+    }
+    set direction [get_property [get_ports $port] direction]
+    set clock "-"
+    set values {}
+    foreach side {max min} {
+        if {$direction eq "input"} {
+            set ends [find_timing_paths -from [get_ports $port] -path_delay $side \
+                -group_path_count 10000 -endpoint_path_count 1]
+        } else {
+            set ends [find_timing_paths -to [get_ports $port] -path_delay $side \
+                -group_path_count 10000 -endpoint_path_count 10000 -unique_paths_to_endpoint]
+        }
+        if {$clock eq "-" && $ends ne ""} {
+            set clock [path_clock [lindex $ends 0]]
+        }
+        lappend values {*}[port_figures $ends $side $direction]
+    }
+    puts $figures [join [concat $direction $port $clock $values] " "]
+}
+close $figures
