@@ -316,6 +316,8 @@ $(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).def flow/views.tcl
 		$(PNR) flow/views.tcl > $(LOGS)/views_abstract.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_abstract.log; exit 1; }
 
+include flow/views_check.mk
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -473,7 +475,7 @@ spare-check: $(FINAL)/$(TOP).def
 
 own-checks:
 	@status=0; \
-	for target in final-check clock-check gds-check scan-sim scan-sim-sdf xprop xprop-netlist $(ECO_CHECKS) \
+	for target in final-check clock-check gds-check views-check scan-sim scan-sim-sdf xprop xprop-netlist $(ECO_CHECKS) \
 			$(REVISION_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; status=1; }; \
 	done; exit $$status
