@@ -620,6 +620,59 @@ the resolved reference pins, so they read without the sign-off command's own
 procedures for the mean clock arrival. Each corner session also writes its
 worst setup and hold paths beside the model (``dpp_<corner>.setup.rpt`` and
 ``dpp_<corner>.hold.rpt``).
+and its figures at every port (``dpp_<corner>.ports.rpt``): the worst setup
+and hold slack of each input, the latest and earliest clock-to-output of
+each output, and each slack also without the credit for clock reconvergence
+pessimism.
+
+``make views-check``, one of each revision's own checks in ``make signoff``,
+reads the views back as the chip would. A stand-in top holds one ``dpp``
+with every pin tied to a top port. The layout tool reads the technology and
+cell LEF, the abstract and one corner's timing model a session, links the
+top and places the block as a macro 100.8 um inside a larger die. The checks
+are listed below, and any missing file, unread line or missing figure fails.
+
++-------------------+------------------------------------------------------------+
+| item              | held to                                                    |
++===================+============================================================+
+| pins              | names and directions of the abstract and of each model     |
+|                   | equal to the netlist's, each pin on its own top port       |
++-------------------+------------------------------------------------------------+
+| outline           | ``SIZE`` equal to the final DEF's die, and the GDS top     |
+|                   | cell's outline equal to ``SIZE``                           |
++-------------------+------------------------------------------------------------+
+| pin shapes        | layer and shape of each pin equal to the final DEF's, and  |
+|                   | each pin on the base's edge in the base's order            |
+|                   | (section 2.1)                                              |
++-------------------+------------------------------------------------------------+
+| GDS pins          | each pin's label on its layer inside the pin's shape, and  |
+|                   | each signal pin's shape on the pin datatype                |
++-------------------+------------------------------------------------------------+
+| timing            | at each corner and port, setup and hold slack of each      |
+|                   | input and clock-to-output of each output through the model |
+|                   | against the block's figures, within 20 ps                  |
++-------------------+------------------------------------------------------------+
+
+The top takes the clocks, uncertainty, derating, loads and budgets of
+``dpp_func.sdc``. Each budget counts from the block's mean clock arrival,
+to which the chip balances its own registers (section 4), so the top adds
+the late arrival of the budget's reference pin to every input's budget for
+setup and the early one for hold, and takes the early and late arrival off
+each output's budget. A figure through the model then differs from the
+block's only where the model cannot follow the block. The credit for clock
+reconvergence pessimism between the reference pin and the register, up to
+0.10 ns, is left out of the block's figures, because the top
+cannot see that pin. What remains was at most 14.5 ps over the six
+revisions and three corners, always with less slack through the model, on
+the AHB inputs of revisions E and F, and was not traced further. The
+tolerance of 20 ps keeps a view error within 40% of the 50 ps hold
+uncertainty, the smallest margin in the constraints. A lost arc leaves a
+figure out, and a wrong budget or clock, or lost derating (5% of an
+insertion delay of 0.5 ns or more), moves a figure by more. A copy of the
+abstract with ``adc_valid`` on the north edge and a copy of the slow model
+without the setup arc of ``mark_valid`` must each fail for that reason.
+
+The check fails in every revision on ``rst_sample_n`` alone (section 9).
 
 9 Known weaknesses
 ==================
@@ -643,8 +696,12 @@ The weaknesses below are known from the run records and are left open.
 | capacitance scaled by 1.12 and 0.88.      | fast insertion delays of section 4 rest on these files.    |
 |                                           | Sign-off extracts its own parasitics and is not affected.  |
 +-------------------------------------------+------------------------------------------------------------+
-| The views were not read back into another | A fault in the LEF, Liberty or SDC would first show at the |
-| tool.                                     | chip.                                                      |
+| The setup arcs of ``rst_sample_n`` in the | The block bounds that reset without clock latency (section |
+| timing models count from the clock pin,   | 2.2), so a top that states the same bound reads 0.41 to    |
+| so they leave out the capturing           | 1.05 ns more slack through the model than the block has    |
+| register's clock arrival (``make          | (base at slow: 5.791 against 4.774 ns). Until the models   |
+| views-check`` fails on it in every        | carry that arrival, the chip must take the block's own     |
+| revision).                                | figure from ``dpp_<corner>.ports.rpt``.                    |
 +-------------------------------------------+------------------------------------------------------------+
 | The block has no metal fill and fails the | Every marker is a minimum density that the chip's fill     |
 | kit's minimum density rules alone (runs   | must meet over the block (section 3.2). The release runs   |
