@@ -290,13 +290,14 @@ $(VIEW_SDC): $(SDC)
 	@mkdir -p $(VIEWS)
 	sed '/set_driving_cell/d' $(SDC) > $@
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).def $(VIEW_SDC) flow/views.tcl flow/scale_spef.py flow/settings.mk
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).def $(VIEW_SDC) flow/views.tcl flow/scale_spef.py flow/reset_arcs.py \
+		flow/settings.mk
 	@echo "views: $*"
 	@VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES) VIEW_CAP_SCALE=$(VIEW_CAP_$*) \
 		VIEW_SDC=$(VIEW_SDC) VIEWS=$(VIEWS) FINAL=$(FINAL) PYTHON=$(PYTHON) \
 		$(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
-	@grep "^views:" $(LOGS)/views_$*.log
+	@grep "^views:\|^reset-arcs:" $(LOGS)/views_$*.log
 
 $(VIEWS)/$(TOP)_shift.sdc: $(FINAL)/$(TOP).def flow/views.tcl constraints/dpp_shift.sdc
 	@echo "views: shift constraints"

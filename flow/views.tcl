@@ -50,6 +50,33 @@ read_spef ${stem}_$corner.spef
 # that slow cell into every arc.
 write_timing_model -library_name ${::env(TOP)}_$corner -cell_name $::env(TOP) ${stem}_$corner.lib
 
+# The model counts the setup arcs of rst_sample_n from the clock pin, so
+# they take off the capturing register's clock arrival, which the block's
+# bound with -ignore_clock_latency does not. That arrival is added back to
+# every value of those arcs. The script fails unless each arc still reads
+# the figure of the block's worst path to that clock.
+set reset_arcs {}
+foreach end [find_timing_paths -from [get_ports rst_sample_n] -path_delay max \
+        -group_path_count 10000 -endpoint_path_count 2] {
+    if {[$end target_clk] eq "NULL"} {
+        continue
+    }
+    set clock_pin [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
+    set need [expr {([$end data_arrival_time] + [$end margin]) * 1e9}]
+    set arrival [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e9}]
+    if {![dict exists $reset_arcs $clock_pin] || $need > [lindex [dict get $reset_arcs $clock_pin] 0]} {
+        dict set reset_arcs $clock_pin [list $need $arrival]
+    }
+}
+
+set arc_arguments {}
+dict for {clock_pin figures} $reset_arcs {
+    lassign $figures need arrival
+    lappend arc_arguments --arc [format "%s:%.5f:%.5f" $clock_pin [expr {$need - $arrival}] $arrival]
+}
+puts [exec $::env(PYTHON) $::env(FLOW_DIR)/reset_arcs.py --lib ${stem}_$corner.lib --pin rst_sample_n \
+    {*}$arc_arguments]
+
 report_checks -path_delay max -group_path_count 1 -format end > ${stem}_$corner.setup.rpt
 report_checks -path_delay min -group_path_count 1 -format end > ${stem}_$corner.hold.rpt
 foreach side {max min} {
