@@ -619,11 +619,10 @@ output, which hides hold misses at the top. The written constraints hold
 the resolved reference pins, so they read without the sign-off command's own
 procedures for the mean clock arrival. Each corner session also writes its
 worst setup and hold paths beside the model (``dpp_<corner>.setup.rpt`` and
-``dpp_<corner>.hold.rpt``).
-and its figures at every port (``dpp_<corner>.ports.rpt``): the worst setup
-and hold slack of each input, the latest and earliest clock-to-output of
-each output, and each slack also without the credit for clock reconvergence
-pessimism.
+``dpp_<corner>.hold.rpt``) and its figures at every port
+(``dpp_<corner>.ports.rpt``). These are the worst setup and hold slack of
+each input, the latest and earliest clock-to-output of each output, and each
+slack also without the credit for clock reconvergence pessimism.
 
 ``make views-check``, one of each revision's own checks in ``make signoff``,
 reads the views back as the chip would. A stand-in top holds one ``dpp``
@@ -672,7 +671,49 @@ insertion delay of 0.5 ns or more), moves a figure by more. A copy of the
 abstract with ``adc_valid`` on the north edge and a copy of the slow model
 without the setup arc of ``mark_valid`` must each fail for that reason.
 
-The check fails in every revision on ``rst_sample_n`` alone (section 9).
+The model counts every setup arc from the clock pin, so an arc takes off the
+capturing register's clock arrival. That is wrong for ``rst_sample_n``,
+which the block bounds with ``set_max_delay -ignore_clock_latency`` (section
+2.2). Each corner session therefore adds that arrival, as the same session
+reports it on the block's worst path to each clock, to every value of the
+setup arcs of ``rst_sample_n`` to ``clk_fabric`` and ``clk_sample``
+(``flow/reset_arcs.py``). The script fails unless the pin has exactly these
+two arcs, both ``setup_rising``, and unless each arc at zero slews equals
+that path's delay and setup time less the arrival, within 1 ps. The arcs
+then hold the block's own bound and must be read with the same
+``set_max_delay -ignore_clock_latency``. A top that times this reset against
+a clock with its latency instead is pessimistic by the arrival. The block
+has no hold check from ``rst_sample_n`` (a false path), so the model has no
+hold or removal arc from it, and the script fails if one appears. Only
+these values change. The other lines of each model and every other view
+are byte-identical to those written before, and the layout, DEF and
+netlist are unchanged.
+
+The arrivals added range from 0.40 ns (``clk_fabric``, fast, revision F)
+to 1.84 ns (``clk_sample``, slow, revision E). The setup slack of
+``rst_sample_n`` in ns, as the block has it and as the stand-in top read it
+through the models before the change, is listed below. With the changed
+models, every figure at the top is within 0.1 ps of the block's.
+
++------------+----------+----------+----------+----------+----------+----------+
+| revision   | slow     | slow     | typ      | typ      | fast     | fast     |
+|            | block    | before   | block    | before   | block    | before   |
++============+==========+==========+==========+==========+==========+==========+
+| base       | 4.774    | 5.791    | 5.619    | 6.264    | 6.084    | 6.518    |
++------------+----------+----------+----------+----------+----------+----------+
+| changed    | 4.770    | 5.789    | 5.617    | 6.263    | 6.083    | 6.518    |
++------------+----------+----------+----------+----------+----------+----------+
+| C          | 4.770    | 5.789    | 5.617    | 6.263    | 6.083    | 6.518    |
++------------+----------+----------+----------+----------+----------+----------+
+| D          | 4.814    | 5.782    | 5.378    | 5.986    | 5.674    | 6.085    |
++------------+----------+----------+----------+----------+----------+----------+
+| E          | 4.958    | 5.982    | 5.753    | 6.391    | 6.176    | 6.603    |
++------------+----------+----------+----------+----------+----------+----------+
+| F          | 4.604    | 5.652    | 5.510    | 6.160    | 6.000    | 6.426    |
++------------+----------+----------+----------+----------+----------+----------+
+
+Every revision passes the check at every corner, and both broken copies fail
+for their own reason.
 
 9 Known weaknesses
 ==================
@@ -695,13 +736,6 @@ The weaknesses below are known from the run records and are left open.
 | the nominal extraction with every         | times the capacitance, so they were not used. The slow and |
 | capacitance scaled by 1.12 and 0.88.      | fast insertion delays of section 4 rest on these files.    |
 |                                           | Sign-off extracts its own parasitics and is not affected.  |
-+-------------------------------------------+------------------------------------------------------------+
-| The setup arcs of ``rst_sample_n`` in the | The block bounds that reset without clock latency (section |
-| timing models count from the clock pin,   | 2.2), so a top that states the same bound reads 0.41 to    |
-| so they leave out the capturing           | 1.05 ns more slack through the model than the block has    |
-| register's clock arrival (``make          | (base at slow: 5.791 against 4.774 ns). Until the models   |
-| views-check`` fails on it in every        | carry that arrival, the chip must take the block's own     |
-| revision).                                | figure from ``dpp_<corner>.ports.rpt``.                    |
 +-------------------------------------------+------------------------------------------------------------+
 | The block has no metal fill and fails the | Every marker is a minimum density that the chip's fill     |
 | kit's minimum density rules alone (runs   | must meet over the block (section 3.2). The release runs   |
