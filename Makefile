@@ -13,9 +13,9 @@ CONFIG   := signoff/dpp.toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all cases bench mutants coverage eco-src eco-bench metal-src metal-bench d160-src d160-bench d160-place
-.PHONY: lp-src lp-bench lp-place fft-delay fft-delay-fault fft-delay-proof gate-activity gate-activity-fault
-.PHONY: small-src small-bench small-place
-.PHONY: early ci signoff record layouts-base-eco-metal layouts-d160-lp layouts-small
+.PHONY: lp-src lp-bench lp-place fft-delay fft-delay-fault fft-delay-proof fft-delay-pair-proof gate-activity gate-activity-fault
+.PHONY: small-src small-bench small-place mem-src mem-bench mem-place
+.PHONY: early ci signoff record layouts-base-eco-metal layouts-d160-lp layouts-small layouts-mem
 .PHONY: drc-full density clean help
 .PHONY: power-test spare-plan-test build-lock-test build-lock-hold
 
@@ -26,6 +26,7 @@ help:
 	@echo "bench     run the testbench through the sign-off command"
 	@echo "fft-delay revision E's gated-row FFT delays against the shift register, and a faulty copy"
 	@echo "fft-delay-proof  the same rows proven equal to the shift register, and the faulty copy"
+	@echo "fft-delay-pair-proof  revision G's single-port delay proven equal to the shift register, and two faulty copies"
 	@echo "gate-activity  revision E's clock gate enables against their units' activity, and two faulty copies"
 	@echo "power-test  the power breakdown script on a small input and on broken ones"
 	@echo "spare-plan-test  the spare plan against sample order and sort ties"
@@ -37,14 +38,16 @@ help:
 	@echo "d160-place               revision D through placement with its checks"
 	@echo "lp-src, lp-bench, lp-place   the same for revision E, the low-power part"
 	@echo "small-src, small-bench, small-place   the same for revision F, the compact part"
+	@echo "mem-src, mem-bench, mem-place   the same for revision G, on smaller delay macros"
 	@echo "synth floorplan macros pins pdn scan place   flow stages"
 	@echo "check     hold the placed design to the floorplan and scan targets"
 	@echo "early     early sign-off on the placed design"
 	@echo "ci        what continuous integration runs"
-	@echo "signoff   the six revisions to GDS and views, their whole sign-off and own checks"
+	@echo "signoff   the seven revisions to GDS and views, their whole sign-off and own checks"
 	@echo "drc-full  the whole DRC deck, extra rules included, on each revision's GDS"
 	@echo "density   the kit's density rules on each revision's GDS"
-	@echo "record    renew the recorded sign-off figures of the six revisions"
+	@echo "stream-lp, stream-small, stream-mem   power over the workload's streaming window"
+	@echo "record    renew the recorded sign-off figures of the seven revisions"
 
 # ---------------------------------------------------------------------------
 # Verification
@@ -129,6 +132,39 @@ fft-delay-proof: lp-src
 	FFT_DELAY_PROOF_SRC=$(abspath $(LP_SRC)) FFT_DELAY_PROOF_BUILD=$(abspath $(FFT_DELAY_PROOF_DIR)) \
 		$(PYTHON) $(FFT_DELAY_PROOF_TESTS)/run_proofs.py --sby $(FFT_DELAY_PROOF_TESTS)/dpp_fft_delay_proof.sby \
 		--workdir $(FFT_DELAY_PROOF_DIR) $(FFT_DELAY_PROOF_TASKS)
+
+# Revision G's single-port pair delay proven equal to the shift register at
+# three lengths, then two faulty copies that the fault runs must catch at
+# the ports: one whose read data are captured a cycle late, and one whose
+# output takes the words of a pair in the wrong phase
+FFT_DELAY_PAIR_PROOF_DIR   := $(BUILD)/fft_delay_pair_proof
+FFT_DELAY_PAIR_PROOF_TESTS  = $(MEM_SRC)/tests/fft_delay_pair_proof
+FFT_DELAY_PAIR_PROOF_TASKS := proof_16 proof_8 proof_6 fault_late_8 fault_late_6 fault_8 fault_6
+FFT_DELAY_PAIR_RTL          = $(MEM_SRC)/rtl/dpp_fft_delay_pair.sv
+
+fft-delay-pair-proof: mem-src
+	@rm -rf $(FFT_DELAY_PAIR_PROOF_DIR) && mkdir -p $(FFT_DELAY_PAIR_PROOF_DIR)/fault/rtl $(FFT_DELAY_PAIR_PROOF_DIR)/late/rtl
+	$(PYTHON) $(MEM_SRC)/tests/fft_delay_proof/translate_cell.py --cell sg13g2_slgcp_1 \
+		--cells $(KIT_VERILOG)/sg13g2_stdcell.v --primitives $(KIT_VERILOG)/sg13g2_udp.v \
+		--output $(FFT_DELAY_PAIR_PROOF_DIR)/sg13g2_slgcp_1.v
+	@sed -e 's/^    logic \[63:0\] read_pair;$$/&\n    logic [63:0] read_late;/' \
+		-e 's/^        read_pair   <= mem_rd_data;$$/        read_late   <= mem_rd_data;\n        read_pair   <= read_late;/' \
+		$(FFT_DELAY_PAIR_RTL) > $(FFT_DELAY_PAIR_PROOF_DIR)/late/rtl/dpp_fft_delay_pair.sv
+	@diff -u $(FFT_DELAY_PAIR_RTL) $(FFT_DELAY_PAIR_PROOF_DIR)/late/rtl/dpp_fft_delay_pair.sv \
+		> $(FFT_DELAY_PAIR_PROOF_DIR)/late/fault.diff; \
+		[ "$$(grep -c '^+ ' $(FFT_DELAY_PAIR_PROOF_DIR)/late/fault.diff)" = 3 ] \
+		|| { echo "fft-delay-pair-proof fault: the read capture was not found"; exit 1; }
+	@sed 's/out_word    <= phase ? read_pair\[63:32\]/out_word    <= !phase ? read_pair[63:32]/' \
+		$(FFT_DELAY_PAIR_RTL) > $(FFT_DELAY_PAIR_PROOF_DIR)/fault/rtl/dpp_fft_delay_pair.sv
+	@diff -u $(FFT_DELAY_PAIR_RTL) $(FFT_DELAY_PAIR_PROOF_DIR)/fault/rtl/dpp_fft_delay_pair.sv \
+		> $(FFT_DELAY_PAIR_PROOF_DIR)/fault/fault.diff; \
+		grep -q "^+.*out_word    <= !phase ? read_pair\[63:32\]" $(FFT_DELAY_PAIR_PROOF_DIR)/fault/fault.diff \
+		|| { echo "fft-delay-pair-proof fault: the output select was not found"; exit 1; }
+	FFT_DELAY_PAIR_PROOF_SRC=$(abspath $(MEM_SRC)) FFT_DELAY_PAIR_PROOF_TESTS=$(abspath $(FFT_DELAY_PAIR_PROOF_TESTS)) \
+		FFT_DELAY_PAIR_PROOF_BUILD=$(abspath $(FFT_DELAY_PAIR_PROOF_DIR)) \
+		$(PYTHON) $(MEM_SRC)/tests/fft_delay_proof/run_proofs.py \
+		--sby $(FFT_DELAY_PAIR_PROOF_TESTS)/dpp_fft_delay_pair_proof.sby \
+		--workdir $(FFT_DELAY_PAIR_PROOF_DIR) $(FFT_DELAY_PAIR_PROOF_TASKS)
 
 # Revision E's clock gates against their units' activity on four testbench
 # runs, the workload's open cycles against the model's schedule, then two
@@ -285,6 +321,25 @@ small-bench: small-src
 small-place: small-src
 	$(MAKE) -C $(SMALL_SRC) place check floorplan-faults placed-checks early VARIANT=small CONFIG=$(SMALL_CONFIG)
 
+# Revision G: revision F's function with its three long FFT delays on the
+# kit's 64-word macros, in a smaller outline
+MEM_PATCH  := eco/dpp_mem.patch
+MEM_SRC    := $(BUILD)/mem-src
+MEM_STAMP  := $(BUILD)/mem-src.done
+MEM_CONFIG := signoff/dppmem.toml
+
+$(MEM_STAMP): $(ECO_SUM)
+	$(call patched_copy,$(MEM_SRC),$(ECO_PATCH) $(METAL_PATCH) $(D160_PATCH) $(LP_PATCH) $(SMALL_PATCH) $(MEM_PATCH))
+
+mem-src: $(MEM_STAMP)
+
+mem-bench: mem-src
+	cd $(MEM_SRC) && $(SIGNOFF) run $(MEM_CONFIG) --only design,bench,coverage,mutants \
+		--out $(abspath $(BUILD))/signoff/mem-bench
+
+mem-place: mem-src
+	$(MAKE) -C $(MEM_SRC) place check floorplan-faults placed-checks equiv early VARIANT=mem CONFIG=$(MEM_CONFIG)
+
 # ---------------------------------------------------------------------------
 # Implementation
 # ---------------------------------------------------------------------------
@@ -315,24 +370,26 @@ ci:
 	$(MAKE) lp-bench
 	$(MAKE) -C $(LP_SRC) fft-delay
 	$(MAKE) fft-delay-proof
+	$(MAKE) fft-delay-pair-proof
 	$(MAKE) -C $(LP_SRC) gate-activity
 	$(MAKE) lp-place
-	$(MAKE) small-place
+	$(MAKE) mem-bench
+	$(MAKE) mem-place
 
 # ---------------------------------------------------------------------------
-# Sign-off of the six revisions
+# Sign-off of the seven revisions
 # ---------------------------------------------------------------------------
 
-# Layouts first, in three chains side by side: the functional change is an
+# Layouts first, in four chains side by side: the functional change is an
 # ECO on the routed base and revision C a metal-only change of it, while
-# revisions D, E and F are built anew. The patched copies are made before,
+# revisions D to G are built anew. The patched copies are made before,
 # because they share one checksum file. Sign-off runs then come one at a
 # time, each revision's own checks beside the next one's sign-off, in the
 # folder of its sources.
 signoff:
 	@status=0; \
-	$(MAKE) eco-src metal-src d160-src lp-src small-src || status=1; \
-	$(MAKE) -j 3 layouts-base-eco-metal layouts-d160-lp layouts-small || status=1; \
+	$(MAKE) eco-src metal-src d160-src lp-src small-src mem-src || status=1; \
+	$(MAKE) -j 4 layouts-base-eco-metal layouts-d160-lp layouts-small layouts-mem || status=1; \
 	checks=""; mkdir -p $(BUILD)/signoff; \
 	for revision in $(REVISIONS); do \
 		$(MAKE) signoff-run-$$revision || status=1; \
@@ -358,6 +415,9 @@ layouts-d160-lp:
 layouts-small:
 	$(MAKE) -C $(SMALL_SRC) layout-variant VARIANT=small CONFIG=$(SMALL_CONFIG)
 
+layouts-mem:
+	$(MAKE) -C $(MEM_SRC) layout-variant VARIANT=mem CONFIG=$(MEM_CONFIG)
+
 signoff-run-%:
 	$(MAKE) -C $(call revision_dir,$*) signoff-run VARIANT=$* CONFIG=$(call revision_config,$*)
 
@@ -365,7 +425,7 @@ own-checks-%:
 	@if $(MAKE) -C $(call revision_dir,$*) own-checks VARIANT=$* CONFIG=$(call revision_config,$*); then \
 		echo "own checks of $*: PASS"; else echo "own checks of $*: FAIL"; exit 1; fi
 
-# Renews runs/signoff.csv for the six revisions, the later ones' rows
+# Renews runs/signoff.csv for the seven revisions, the later ones' rows
 # coming back from their copies
 record:
 	$(MAKE) record-variant VARIANT=base
@@ -384,6 +444,9 @@ record:
 	$(MAKE) small-src
 	$(MAKE) -C $(SMALL_SRC) record-variant VARIANT=small CONFIG=$(SMALL_CONFIG)
 	cp $(SMALL_SRC)/runs/signoff.csv runs/signoff.csv
+	$(MAKE) mem-src
+	$(MAKE) -C $(MEM_SRC) record-variant VARIANT=mem CONFIG=$(MEM_CONFIG)
+	cp $(MEM_SRC)/runs/signoff.csv runs/signoff.csv
 
 # The folder that holds a revision's sources
 revision_dir = $(if $(filter base,$(1)),.,$(BUILD)/$(1)-src)
@@ -391,9 +454,9 @@ revision_dir = $(if $(filter base,$(1)),.,$(BUILD)/$(1)-src)
 # The kit's whole DRC deck, extra rules included, on each final GDS. A
 # release of over 10,000 cells leaves the extra rules out, so every release
 # runs this too. Four runs side by side take about an hour each.
-REVISIONS := base eco metal d160 lp small
+REVISIONS := base eco metal d160 lp small mem
 
-revision_config = $(if $(filter d160,$(1)),$(D160_CONFIG),$(if $(filter lp,$(1)),$(LP_CONFIG),$(if $(filter small,$(1)),$(SMALL_CONFIG),$(CONFIG))))
+revision_config = $(if $(filter d160,$(1)),$(D160_CONFIG),$(if $(filter lp,$(1)),$(LP_CONFIG),$(if $(filter small,$(1)),$(SMALL_CONFIG),$(if $(filter mem,$(1)),$(MEM_CONFIG),$(CONFIG)))))
 
 drc-full:
 	$(MAKE) -j 4 $(addprefix drc-full-,$(REVISIONS))
@@ -418,6 +481,18 @@ drc-full-metal density-metal: metal-src
 drc-full-d160 density-d160: d160-src
 drc-full-lp density-lp: lp-src
 drc-full-small density-small: small-src
+drc-full-mem density-mem: mem-src
+
+# Power over the streaming window of the workload alone, for the
+# low-power revisions
+stream-%: FORCE
+	cd $(call revision_dir,$*) && $(SIGNOFF) run signoff/stream.toml -D variant=$* \
+		-D limits=$(basename $(notdir $(call revision_config,$*))) --only power \
+		--out $(abspath $(BUILD))/signoff/stream-$*
+
+stream-lp: lp-src
+stream-small: small-src
+stream-mem: mem-src
 
 clean:
 	rm -rf $(BUILD)/$(VARIANT)
