@@ -154,6 +154,14 @@ module dpp_fft_delay_pair_proof #(
     assign read_data     = u_sram.u_macro.read_data;
     assign ahead         = wrap(7'(write_pointer) + 7'(phase));
 
+    // The wrapper puts the two words of a pair on alternate bits of the macro
+    function automatic logic [63:0] pin_order(input logic [63:0] pair);
+        for (int i = 0; i < 32; i++) begin
+            pin_order[2 * i + 1] = pair[32 + i];
+            pin_order[2 * i]     = pair[i];
+        end
+    endfunction
+
     // Modulo PAIRS of a value below 2 * PAIRS, without a divider
     function automatic logic [5:0] wrap(input logic [6:0] value);
         return 6'(value >= 7'(PAIRS) ? value - 7'(PAIRS) : value);
@@ -194,8 +202,8 @@ module dpp_fft_delay_pair_proof #(
                 if (reset_seen && settled != '0 && settled >= 4 + 2 * j - phase
                     && ahead == 6'((a + 2 + j) % PAIRS)) begin
                     pair_in_memory: assert (u_sram.u_macro.memory[a]
-                                            == (phase ? {u_shift.line[2 + 2 * j], u_shift.line[1 + 2 * j]}
-                                                      : {u_shift.line[3 + 2 * j], u_shift.line[2 + 2 * j]}));
+                                            == pin_order(phase ? {u_shift.line[2 + 2 * j], u_shift.line[1 + 2 * j]}
+                                                               : {u_shift.line[3 + 2 * j], u_shift.line[2 + 2 * j]}));
                 end
             end
         end
@@ -204,8 +212,8 @@ module dpp_fft_delay_pair_proof #(
     // Read pipeline, from the macro's read register to the output
     always_comb begin
         if (reset_seen && settled >= DELAY - 2 + phase) begin
-            read_data_line: assert (read_data == (phase ? {u_shift.line[DELAY - 2], u_shift.line[DELAY - 3]}
-                                                        : {u_shift.line[DELAY - 3], u_shift.line[DELAY - 4]}));
+            read_data_line: assert (read_data == pin_order(phase ? {u_shift.line[DELAY - 2], u_shift.line[DELAY - 3]}
+                                                                 : {u_shift.line[DELAY - 3], u_shift.line[DELAY - 4]}));
         end
         if (reset_seen && settled >= DELAY - phase) begin
             read_pair_line: assert (read_pair == (phase ? {u_shift.line[DELAY - 2], u_shift.line[DELAY - 3]}
