@@ -564,3 +564,84 @@ spare, in the rows' lengths, in the accumulator pair, whose places are
 unchanged, in the spare groups' reach or in the static IR drop, which it
 estimated at about 0.17%. It did not settle insertion delay, hold at the
 fast corner or the classifier loop, which run R22 measures.
+
+7 Revision G
+============
+
+The plan of revision G, revision F's function with its three long FFT
+delays on the kit's 64-word macros in an outline of at most 2,345,000 um2
+(Porirua-DPP Specification, section 17), was reviewed against the
+requirements, the specification and revision F's built layout before its
+scripts were written, looking for faults against the budgets and at limits.
+The kit's views of the two new macros, revision F's final netlist with its
+slow parasitics and a cycle model of the single-port delay gave the
+figures. The faults of that review (G-1 to G-4) and those found in the
+plan's own review (G-5 to G-8) are listed below. Run R25 checks each new
+macro alone, run R26 is the trial of revision G and run R27 its closure and
+sign-off.
+
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| id    | failing case                             | severity | fix                                  | test or run        |
++=======+==========================================+==========+======================================+====================+
+| G-1   | A single-port delay that reads each      | serious  | The delay registers every macro      | pair delay proof   |
+|       | address one cycle before it is written   |          | input and the capture, holds the     | at 6, 8 and 16     |
+|       | again keeps a pair 127 cycles in the     |          | second word and registers the        | words with a late  |
+|       | array, and the write register, the read  |          | output. A pair spends DELAY - 5 =    | read caught,       |
+|       | access and the capture add three more.   |          | 123 cycles in the array, read five   | bench on RTL and   |
+|       | Both words leave after 130 cycles, not   |          | cycles before its address is written | netlists           |
+|       | 128.                                     |          | again, with the read pointer two     | (passes)           |
+|       |                                          |          | pairs ahead (17.2).                  |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| G-2   | The flow takes an SRAM's views from the  | minor    | The two new macros take the kit's    | R25 on the kit's   |
+|       | layout platform where it has them. The   |          | views in the flow as in sign-off.    | GDS and CDL,       |
+|       | platform's Liberty of the single-port    |          | ``u_bg_ram`` keeps the platform's    | sign-off of R27    |
+|       | 64-word macro limits its outputs to      |          | views, as in revisions A to F.       |                    |
+|       | 6.4e-14 pF, so repair would buffer all   |          |                                      |                    |
+|       | 64 outputs, and its GDS has no outline   |          |                                      |                    |
+|       | shape.                                   |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| G-3   | With the first word of a pair in bits    | minor    | The wrapper puts the two words on    | pair delay proof   |
+|       | 63 to 32 and the second in 31 to 0, the  |          | alternate bits, 11.2 um apart.       | (through the       |
+|       | two pins of each output select lie       |          |                                      | wrapper), R26 and  |
+|       | 414.5 um apart.                          |          |                                      | R27 read paths     |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| G-4   | The bands lose 18.9 um of height, not    | minor    | The FFT band takes all three         | R26 (attempts T1   |
+|       | 37.8, because ``u_win_ram`` becomes the  |          | pockets and the lower band keeps     | to T12, band       |
+|       | north row's tallest macro. The pocket    |          | revision F's area. The channel and   | densities,         |
+|       | under ``u_fft_d64`` misses revision F's  |          | passage were set at the global route |                    |
+|       | Metal3 hot spot 25 um east of it, and a  |          | (17.3).                              | route gate), R27   |
+|       | band at revision F's height overflowed   |          |                                      |                    |
+|       | there in run R21.                        |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| G-5   | The plan's band density of about 60%     | serious  | The plan gives each band's density;  | R26 band           |
+|       | between the rows was set against         |          | revision G's were measured at        | densities          |
+|       | revision F's whole-core 57.0%. Revision  |          | placement before routing.            |                    |
+|       | F's bands placed at 59.2% and 59.3%.     |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| G-6   | 504,763 um2 of macros and 921,875 um2 of | minor    | None. The outline follows the area   | floorplan check,   |
+|       | cells at the requirements' starting      |          | goal, and the utilization is         | README             |
+|       | utilization of 52% need a die of about   |          | recorded against the 52%.            |                    |
+|       | 2,900,000 um2.                           |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| G-7   | The plan's energy per access used the    | serious  | ``u_fft_d128`` moved to the          | R27 power by unit  |
+|       | write-through figures of one port and    |          | single-port macro, and the energies  | and over the       |
+|       | rejected the single-port macro, which at |          | are given by enable condition        | streaming window   |
+|       | 44.78 pJ a cycle saves power and 45,800  |          | (17.1).                              |                    |
+|       | um2 as well.                             |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+| G-8   | Offsets written as the macro's length    | minor    | The offset is 64 - (DELAY - 3), 3    | bench on RTL and   |
+|       | less the delay less the register stages  |          | and 35 (17.2).                       | netlists (passes)  |
+|       | read as 61 and 29, which give delays of  |          |                                      |                    |
+|       | 5 and 37 cycles.                         |          |                                      |                    |
++-------+------------------------------------------+----------+--------------------------------------+--------------------+
+
+The review found no fault in the new macros' pins and supplies, which
+match the wrappers and the grid's global connections, in the two-port
+offsets, whose pointers and enables reset together on ``run`` low, in the
+SRAM read budget (clock to output 5.302 ns for the two-port and 5.241 ns
+for the single-port macro at the table point, against 5.34 ns for the
+256-word one), in the inputs' setup and hold tables, which lie within
+0.05 ns of the 256-word macro's, in the pins per edge, in the spare
+groups' reach or in the IR drop. The tie cells fall from 762 on the three
+256-word FFT macros to 276. Placement, routing and IR drop were not run in
+the review.

@@ -209,6 +209,11 @@ register map gives the base revision.
 +-------------------------------+---------------+----------------+-------------------------+
 | E (144 MHz, low power)        | 0x05          | 0x4450_0805    | read-write              |
 +-------------------------------+---------------+----------------+-------------------------+
+| F (compact)                   | 0x06          | 0x4450_0806    | read-write              |
++-------------------------------+---------------+----------------+-------------------------+
+| G (compact, small delay       | 0x07          | 0x4450_0807    | read-write              |
+| macros)                       |               |                |                         |
++-------------------------------+---------------+----------------+-------------------------+
 
 The base and changed revisions share code 0x01, so software tells them apart
 by writing a nonzero ``HT_LEVEL`` while the block is stopped and reading it
