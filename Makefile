@@ -490,9 +490,11 @@ stream-%: FORCE
 		-D limits=$(basename $(notdir $(call revision_config,$*))) --only power \
 		--out $(abspath $(BUILD))/signoff/stream-$*
 
+stream-mem: mem-src FORCE
+	cd $(MEM_SRC) && $(SIGNOFF) run signoff/stream-mem.toml --only power --out $(abspath $(BUILD))/signoff/stream-mem
+
 stream-lp: lp-src
 stream-small: small-src
-stream-mem: mem-src
 
 clean:
 	rm -rf $(BUILD)/$(VARIANT)
