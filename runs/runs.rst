@@ -41,6 +41,7 @@ R21  bf3fd3f  F placement    +0.668      +1.28       0.000   --      0         -
 R22  bf3fd3f  F sign-off     +0.743      +1.035      0.000   +0.121  0         0    1,660,351  64,119  ``r22_revision_f.rst``
 R23  47f0832  release 1.4    +0.210      +0.560      0.000   +0.108  0         0    --         --      ``r23_release.rst``
 R24  6db57f3  release 1.4    +0.210      +0.560      0.000   +0.108  0         0    --         --      ``r23_release.rst``
+R25  0fa1ac4  macros alone   --          --          --      --      --        --   --         --      ``r25_macros_alone.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
@@ -68,4 +69,5 @@ all five revisions and on copies with a classifier fault. R21 and R22 are
 revision F in its smaller die. R21's row is its chosen attempt A6 at
 placement, with the overflow of its global route, and the record lists the
 other attempts. R23 and R24 give the worst of their six revisions, R24
-on the release commit.
+on the release commit. R25 ran the kit's decks on three SRAM macros alone
+and has no layout of the block.

@@ -1,0 +1,207 @@
+.. ---------------------------------------------------------------------------
+.. r25_macros_alone.rst  Kit decks on three SRAM macros alone
+.. ---------------------------------------------------------------------------
+
+########################################
+R25 Kit decks on three SRAM macros alone
+########################################
+
+The next revision is planned on two SRAM macros of the kit that the block
+has not used before, RM_IHPSG13_2P_64x32_c2 and
+RM_IHPSG13_1P_64x64_c2_bm_bist. Run R25 checked each of them alone, from
+the kit's own GDS and CDL, against the kit's whole DRC deck and its LVS
+deck, before any floorplan is built on them. RM_IHPSG13_2P_256x32_c2_bm_bist,
+which the block already uses, ran beside them as a reference. Every run
+before this one kept the macros as black boxes.
+
+The runs were made with ``make macro-decks`` and ``make
+macro-decks-fault`` from ``tests/macro_decks/target.mk`` with the scripts
+of commit 0fa1ac4, with KLayout 0.30.8 and the installed kit (ihp-sg13g2
+0.3.0). They started from the working tree just before that commit, which
+differed only in how the script clears its output folders.
+The two targets ran side by side in six threads and took 8 min 48 s and
+6 min 4 s. None of the three macros passes alone, the reference
+included. No marker was waived.
+
+1 Decks and options
+===================
+
+``scripts/macro_decks.py`` calls the kit's runners with the options below.
+Only the folders and the cell name change from macro to macro.
+
+.. code-block:: text
+
+   run_drc.py --path=GDS --topcell=MACRO --run_dir=OUT/drc --mp=2 --density_thr=1 --run_mode=deep --antenna
+   run_lvs.py --layout=GDS --netlist=CDL --topcell=MACRO --run_dir=OUT/lvs --run_mode=deep
+
+By default the DRC runner runs the main tables (FEOL, BEOL, forbidden,
+off-grid, angle and pin), the recommended rules, the density rules and
+the extra rules (``sg13g2_maximal``). It leaves the antenna rules out
+unless ``--antenna`` is given, so that option was added. No option that
+disables a rule set was used. ``--density_thr=1`` holds each KLayout
+process of the deck to one thread, where the default is every core. The
+reference ran with ``--mp=1``, which runs the main tables as one part. The
+LVS runner ran with its defaults otherwise, so the netlists were
+simplified and the top ports compared strictly.
+
+Two habits of the runners decide how their results are read. The DRC
+runner with ``--mp`` above 1 only logs a part that fails in its pool and
+then merges the remaining reports, which can pass. The script therefore
+requires each part's own log, and the completion line where the deck
+writes one. The LVS runner exits 0 when the netlists do not match, so the
+verdict is read from the deck's log and the comparison database.
+
+2 Results
+=========
+
+The table below gives the result of each macro alone.
+
+===============================  =====  =======  ========  ============  ===========  ========
+macro                            rules  markers  DRC time  LVS           not matched  LVS time
+===============================  =====  =======  ========  ============  ===========  ========
+RM_IHPSG13_2P_64x32_c2           903    3        251 s     do not match  4 circuits   39 s
+RM_IHPSG13_1P_64x64_c2_bm_bist   903    1027     194 s     do not match  3 circuits   38 s
+RM_IHPSG13_2P_256x32_c2_bm_bist  903    3        445 s     do not match  4 circuits   66 s
+(reference)
+===============================  =====  =======  ========  ============  ===========  ========
+
+The summaries of the two new macros read as follows. Places are in um in
+the macro's own coordinates.
+
+.. code-block:: text
+
+   macro         RM_IHPSG13_2P_64x32_c2
+   drc parts     40 of 40 finished
+   drc rules     903 run, 3 with markers, 3 markers
+     marker      M5.j                          1  at (351.415, 37.323)
+     marker      TM1.c                         1  at (351.415, 37.323)
+     marker      TM2.c                         1  at (351.415, 37.323)
+   lvs verdict   netlists do not match
+   lvs circuits  4 not matched
+     circuit     RM_IHPSG13_2P_64x32_c2                   Skipped
+     circuit     RSC_IHPSG13_CDLYX1_DUMMY                 NoMatch 2 devices, 4 nets, 4 pins
+     circuit     RSC_IHPSG13_DFPQD_MSAFFX2P               NoMatch 4 devices, 4 nets, 1 pins
+     circuit     RSC_IHPSG13_WLDRVX8                      NoMatch 2 devices, 4 nets, 2 pins
+   FAIL  RM_IHPSG13_2P_64x32_c2 alone: drc and lvs
+
+   macro         RM_IHPSG13_1P_64x64_c2_bm_bist
+   drc parts     40 of 40 finished
+   drc rules     903 run, 4 with markers, 1027 markers
+     marker      M5.j                          1  at (392.240, 32.068)
+     marker      TM1.c                         1  at (392.240, 32.068)
+     marker      TM2.c                         1  at (392.240, 32.068)
+     marker      metal1_pin_Offgrid         1024  at (693.089, 34.200) (692.489, 34.200) (687.479, 34.200) ...
+   lvs verdict   netlists do not match
+   lvs circuits  3 not matched
+     circuit     RM_IHPSG13_1P_64x64_c2_bm_bist           Skipped
+     circuit     RSC_IHPSG13_CDLYX1_DUMMY                 NoMatch 2 devices, 4 nets, 4 pins
+     circuit     RSC_IHPSG13_WLDRVX8                      NoMatch 2 devices, 4 nets, 2 pins
+   FAIL  RM_IHPSG13_1P_64x64_c2_bm_bist alone: drc and lvs
+
+The reference gave the same three density markers and the same four
+circuits as RM_IHPSG13_2P_64x32_c2.
+
+2.1 DRC markers
+---------------
+
+Every macro fails the global minimum density of Metal5 (M5.j, 35%),
+TopMetal1 (TM1.c, 25%) and TopMetal2 (TM2.c, 25%). None of the three draws
+on those layers, so the deck finds 0% over the macro's outline, which it
+takes for a chip. Each is one marker over the whole outline. In the block
+the grid and the chip's fill cover these layers, as R8 found for the
+block's own density, but the markers stand as found.
+
+RM_IHPSG13_1P_64x64_c2_bm_bist also has 1024 markers of
+metal1_pin_Offgrid, which needs every vertex on the 5 nm grid. They come
+from the kit's cell RM_IHPSG13_1P_BLDRV, whose Metal1 pin box (8/2) spans
+x = 0.001 to 0.601 um in the cell. The macro places that cell 256 times,
+and each box gives four markers, one at each corner, between y = 33.6 and
+34.2 um and from x = 1.471 to 783.009 um. Only the pin box is off the
+grid. The two-port macros have no such marker.
+
+2.2 LVS mismatches
+------------------
+
+Three leaf cells fail in the deep comparison, the same ones in the
+reference. Because of them the top circuit of each macro is skipped, so
+its own nets were never compared. The table gives what each side holds.
+
+==========================  ====================================  ====================================
+cell                        layout (extracted)                    CDL
+==========================  ====================================  ====================================
+RSC_IHPSG13_CDLYX1_DUMMY    res_metal1 A-Z, W 0.26 um, L 0.6 um   lvsres Z-A, w 0.26 um, l 0.6 um
+RSC_IHPSG13_WLDRVX8         two pmos, no nmos, no VSS pin         two nmos (W 1.41 and 1.8 um), two pmos
+RSC_IHPSG13_DFPQD_MSAFFX2P  two VDD! nets, each a pin             one VDD pin
+==========================  ====================================  ====================================
+
+In RSC_IHPSG13_CDLYX1_DUMMY the CDL names the Metal1 resistor ``lvsres``,
+while the deck extracts the marked Metal1 as ``res_metal1`` with the same
+terminals and size. The deck reads ``lvsres`` as a resistor but has no
+device of that name to match. This is a naming matter of the netlist.
+
+In RSC_IHPSG13_WLDRVX8 the deck forms the cell's two nmos one level up. In
+RM_IHPSG13_2P_64x32_c2 the top circuit holds 66 extracted nmos of W 1.41
+um, where the cell should hold them. In RSC_IHPSG13_DFPQD_MSAFFX2P the
+cell has two VDD! rails, labelled at (4.34, 0.17) and (4.34, 8.23) um in
+the cell, which join only in the parent. The four pmos on the second rail
+are then unmatched. The deck joins such rails by itself only for the kit's
+bit cells (SP6T and DP8T). Both look like effects of the hierarchical
+extraction, not of missing layout, but no run here proves it. A flat LVS
+of RM_IHPSG13_2P_64x32_c2 (``--run_mode=flat``) was started to tell them
+apart and was stopped after 31 minutes in device extraction, with no
+result.
+
+2.3 CDL copy with the deck's resistor name
+-------------------------------------------
+
+To see what remains once the naming is set aside, LVS ran again on each
+new macro with a run-time copy of its CDL under the build folder. In the
+copy ``lvsres`` is written ``res_metal1`` on the 12 resistor lines, and
+nothing else differs. The layout, the deck and the options were as in
+section 1. The table compares the circuits not matched.
+
+==========================  ======================  ======================  ======================  ======================
+cell                        2P_64x32, kit CDL       2P_64x32, copy          1P_64x64, kit CDL       1P_64x64, copy
+==========================  ======================  ======================  ======================  ======================
+RSC_IHPSG13_CDLYX1_DUMMY    NoMatch                 match                   NoMatch                 match
+RSC_IHPSG13_WLDRVX8         NoMatch                 NoMatch                 NoMatch                 NoMatch
+RSC_IHPSG13_DFPQD_MSAFFX2P  NoMatch                 NoMatch                 no layout cell          no layout cell
+verdict                     do not match            do not match            do not match            do not match
+==========================  ======================  ======================  ======================  ======================
+
+RM_IHPSG13_1P_64x64_c2_bm_bist has no layout cell of that name, so the
+comparison flattens the CDL's subcircuit into its parent and reports no
+circuit of that name. The CDL copy mends the resistor and nothing else, so both macros
+still fail LVS. The results of section 2 stand with the kit's CDL, and the copy is
+used by no target.
+
+3 Fault run
+===========
+
+``make macro-decks-fault`` writes a copy of RM_IHPSG13_2P_64x32_c2 under
+the build folder with one Metal1 line of 0.10 by 2.00 um, 5 um left of the
+macro, against the minimum width of 0.16 um (M1.a). The whole deck and
+LVS then ran on the copy with ``--mp=1``. The check exited 1, and the
+target passed because the marker lies at the line's centre.
+
+.. code-block:: text
+
+   fault M1.a at (-5.050, 37.320) in build/macro_decks_fault/RM_IHPSG13_2P_64x32_c2.gds
+   drc rules     903 run, 4 with markers, 4 markers
+     marker      M1.a                          1  at (-5.050, 37.320)
+     marker      M5.j                          1  at (348.865, 37.323)
+     marker      TM1.c                         1  at (348.865, 37.323)
+     marker      TM2.c                         1  at (348.865, 37.323)
+   macro-decks fault: M1.a marker at (-5.050, 37.320) found, check exited non-zero, PASS
+
+4 Not checked
+=============
+
+Whether RSC_IHPSG13_WLDRVX8 and RSC_IHPSG13_DFPQD_MSAFFX2P hide a real
+fault is open, because the flat LVS did not finish. The top circuits of
+the three macros were not compared. The off-grid pin shape of
+RM_IHPSG13_1P_BLDRV was not looked for in the single-port macros that the
+block already uses (256x16 and 256x48), and the two-port 256x16 was not
+run. The macros were checked alone, not in a floorplan, so rules between
+a macro and its neighbours and the density over the block are not covered.
+The LEF, Liberty and Verilog views were not compared with the GDS.
