@@ -1,37 +1,25 @@
 # ---------------------------------------------------------------------------
-# dpp_mem.patch  Revision G: long FFT delays on 64-word macros
+# dpp_mem.patch  Revision G: short-array FFT delays on 64-word macros
 # ---------------------------------------------------------------------------
 
 diff -ruN -x __pycache__ -x '*.pyc' a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -19,6 +19,7 @@
-     "rtl/dpp_fft_butterfly.sv",
-     "rtl/dpp_fft_cmul.sv",
-     "rtl/dpp_fft_delay_flop.sv",
-+    "rtl/dpp_fft_delay_pair.sv",
-     "rtl/dpp_fft_delay_ram.sv",
-     "rtl/dpp_fft_twiddle.sv",
-     "rtl/dpp_fft_twiddle_rom.sv",
-@@ -32,8 +33,10 @@
-     "rtl/dpp_result_fifo.sv",
-     "rtl/dpp_sram_1p_256x16.sv",
+@@ -34,6 +34,7 @@
      "rtl/dpp_sram_1p_256x48.sv",
-+    "rtl/dpp_sram_1p_64x64.sv",
      "rtl/dpp_sram_2p_256x16.sv",
      "rtl/dpp_sram_2p_256x32.sv",
 +    "rtl/dpp_sram_2p_64x32.sv",
      "rtl/dpp_status_transfer.sv",
      "rtl/dpp_sync.sv",
      "rtl/dpp_table_transfer.sv",
-@@ -102,7 +105,9 @@
+@@ -102,7 +103,8 @@
      "RM_IHPSG13_1P_256x16_c2_bm_bist",
      "RM_IHPSG13_1P_256x48_c2_bm_bist",
      "RM_IHPSG13_2P_256x32_c2_bm_bist",
 -    "RM_IHPSG13_2P_256x16_c2_bm_bist"
 +    "RM_IHPSG13_2P_256x16_c2_bm_bist",
-+    "RM_IHPSG13_2P_64x32_c2",
-+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
++    "RM_IHPSG13_2P_64x32_c2"
    ],
    "platform": "ihp-sg13g2",
    "flow": {
@@ -96,51 +84,17 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/macros.tcl b/flow/macros.tcl
 diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
 --- a/flow/settings.mk
 +++ b/flow/settings.mk
-@@ -13,14 +13,20 @@
+@@ -13,7 +13,8 @@
  TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
  CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
  SRAM_MACROS  := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
 -                RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 +                RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
-+                RM_IHPSG13_2P_64x32_c2 RM_IHPSG13_1P_64x64_c2_bm_bist
++                RM_IHPSG13_2P_64x32_c2
  
--sram_view     = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(PDK_REF)/sg13g2_sram/$(1)))
--SRAM_LEFS    := $(foreach macro,$(SRAM_MACROS),$(call sram_view,lef/$(macro).lef))
-+# The platform's copy of the single-port 64-word macro gives its outputs a
-+# capacitance limit a thousand times too low and its GDS no outline, so
-+# the new delay macros take the kit's views
-+KIT_VIEWS    := RM_IHPSG13_2P_64x32_c2 RM_IHPSG13_1P_64x64_c2_bm_bist
-+sram_view     = $(firstword $(wildcard $(if $(filter $(2),$(KIT_VIEWS)),,$(PLATFORM_DIR)/$(1)) \
-+                $(PDK_REF)/sg13g2_sram/$(1)))
-+SRAM_LEFS    := $(foreach macro,$(SRAM_MACROS),$(call sram_view,lef/$(macro).lef,$(macro)))
- SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
--                $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_slow_1p08V_125C.lib))
-+                $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_slow_1p08V_125C.lib,$(macro)))
- FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
--                $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_fast_1p32V_m55C.lib))
-+                $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_fast_1p32V_m55C.lib,$(macro)))
- 
- TOP          := dpp
- SDC          := constraints/dpp_func.sdc
-@@ -199,7 +205,7 @@
- # ---------------------------------------------------------------------------
- 
- GDS_FILES     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
--                 $(foreach macro,$(SRAM_MACROS),$(call sram_view,gds/$(macro).gds))
-+                 $(foreach macro,$(SRAM_MACROS),$(call sram_view,gds/$(macro).gds,$(macro)))
- GDS_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
- 
- # Layers that belong to the chip and stay empty in the block
-@@ -219,7 +225,7 @@
- VIEW_LIBS_slow := $(SLOW_LIBS)
- VIEW_LIBS_fast := $(FAST_LIBS)
- VIEW_LIBS_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
--                  $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_typ_1p20V_25C.lib))
-+                  $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib/$(macro)_typ_1p20V_25C.lib,$(macro)))
- VIEW_CAP_slow  := 1.12
- VIEW_CAP_typ   := 1.0
- VIEW_CAP_fast  := 0.88
-@@ -239,6 +245,7 @@
+ sram_view     = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(PDK_REF)/sg13g2_sram/$(1)))
+ SRAM_LEFS    := $(foreach macro,$(SRAM_MACROS),$(call sram_view,lef/$(macro).lef))
+@@ -239,6 +240,7 @@
                $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -148,7 +102,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
                $(foreach macro,$(SRAM_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v)
  
  # ---------------------------------------------------------------------------
-@@ -315,3 +322,31 @@
+@@ -315,3 +317,31 @@
  GRT_MAX_OVERFLOW := 0
  
  REVISION_CHECKS := spare-check pin-order-check fft-delay gate-activity
@@ -159,12 +113,12 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
 +
 +DIE_AREA_MAX := 2345000
 +
-+# The three long FFT delays sit on lower macros. The north row keeps its
-+# tops flush with the core, so the pockets under u_fft_d128 and u_fft_d64
-+# open into the FFT band. The middle row keeps its bottoms level, so the
-+# pocket over u_fft_d32 opens into the same band at its east end, where
-+# the delays' rows and their Metal3 demand lie.
-+SRAM_MASTERS := u_win_ram:RM_IHPSG13_1P_256x16_c2_bm_bist u_fft_d128:RM_IHPSG13_1P_64x64_c2_bm_bist \
++# The 64- and 32-word FFT delays sit on lower macros. The north row keeps
++# its tops flush with the core, so the pocket under u_fft_d64 opens into the
++# FFT band. The middle row keeps its bottoms level, so the pocket over
++# u_fft_d32 opens into the same band at its east end, where the delays'
++# rows and their Metal3 demand lie.
++SRAM_MASTERS := u_win_ram:RM_IHPSG13_1P_256x16_c2_bm_bist u_fft_d128:RM_IHPSG13_2P_256x32_c2_bm_bist \
 +                u_fft_d64:RM_IHPSG13_2P_64x32_c2 u_fft_d32:RM_IHPSG13_2P_64x32_c2 \
 +                u_brev_ram:RM_IHPSG13_2P_256x32_c2_bm_bist u_acc_lo:RM_IHPSG13_2P_256x32_c2_bm_bist \
 +                u_acc_hi:RM_IHPSG13_2P_256x16_c2_bm_bist u_bg_ram:RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -183,21 +137,9 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
 --- a/rtl/dpp.sv
 +++ b/rtl/dpp.sv
-@@ -358,23 +358,22 @@
-     logic [15:0] fft_re;
-     logic [15:0] fft_im;
- 
--    logic        d128_rd_en;
--    logic [7:0]  d128_rd_addr;
--    logic [31:0] d128_rd_data;
--    logic        d128_wr_en;
--    logic [7:0]  d128_wr_addr;
--    logic [31:0] d128_wr_data;
-+    logic        d128_enable;
-+    logic        d128_write;
-+    logic [5:0]  d128_addr;
-+    logic [63:0] d128_wr_data;
-+    logic [63:0] d128_rd_data;
+@@ -365,16 +365,16 @@
+     logic [7:0]  d128_wr_addr;
+     logic [31:0] d128_wr_data;
      logic        d64_rd_en;
 -    logic [7:0]  d64_rd_addr;
 +    logic [5:0]  d64_rd_addr;
@@ -216,41 +158,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
      logic [31:0] d32_wr_data;
  
      dpp_fft #(
-@@ -392,12 +391,11 @@
-         .out_first    (fft_first),
-         .out_re       (fft_re),
-         .out_im       (fft_im),
--        .d128_rd_en   (d128_rd_en),
--        .d128_rd_addr (d128_rd_addr),
--        .d128_rd_data (d128_rd_data),
--        .d128_wr_en   (d128_wr_en),
--        .d128_wr_addr (d128_wr_addr),
-+        .d128_enable  (d128_enable),
-+        .d128_write   (d128_write),
-+        .d128_addr    (d128_addr),
-         .d128_wr_data (d128_wr_data),
-+        .d128_rd_data (d128_rd_data),
-         .d64_rd_en    (d64_rd_en),
-         .d64_rd_addr  (d64_rd_addr),
-         .d64_rd_data  (d64_rd_data),
-@@ -412,17 +410,16 @@
-         .d32_wr_data  (d32_wr_data)
-     );
- 
--    dpp_sram_2p_256x32 u_fft_d128 (
-+    dpp_sram_1p_64x64 u_fft_d128 (
-         .clk     (clk_sample),
--        .rd_en   (d128_rd_en),
--        .rd_addr (d128_rd_addr),
--        .rd_data (d128_rd_data),
--        .wr_en   (d128_wr_en),
--        .wr_addr (d128_wr_addr),
--        .wr_data (d128_wr_data)
-+        .enable  (d128_enable),
-+        .write   (d128_write),
-+        .addr    (d128_addr),
-+        .wr_data (d128_wr_data),
-+        .rd_data (d128_rd_data)
+@@ -422,7 +422,7 @@
+         .wr_data (d128_wr_data)
      );
  
 -    dpp_sram_2p_256x32 u_fft_d64 (
@@ -258,7 +167,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
          .clk     (clk_sample),
          .rd_en   (d64_rd_en),
          .rd_addr (d64_rd_addr),
-@@ -432,7 +429,7 @@
+@@ -432,7 +432,7 @@
          .wr_data (d64_wr_data)
      );
  
@@ -270,21 +179,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_fft.sv b/rtl/dpp_fft.sv
 --- a/rtl/dpp_fft.sv
 +++ b/rtl/dpp_fft.sv
-@@ -20,25 +20,24 @@
-     output logic signed [15:0] out_re,
-     output logic signed [15:0] out_im,
- 
--    output logic               d128_rd_en,
--    output logic [7:0]         d128_rd_addr,
--    input  logic [31:0]        d128_rd_data,
--    output logic               d128_wr_en,
--    output logic [7:0]         d128_wr_addr,
--    output logic [31:0]        d128_wr_data,
-+    output logic               d128_enable,
-+    output logic               d128_write,
-+    output logic [5:0]         d128_addr,
-+    output logic [63:0]        d128_wr_data,
-+    input  logic [63:0]        d128_rd_data,
+@@ -28,17 +28,17 @@
+     output logic [31:0]        d128_wr_data,
  
      output logic               d64_rd_en,
 -    output logic [7:0]         d64_rd_addr,
@@ -305,39 +201,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_fft.sv b/rtl/dpp_fft.sv
      output logic [31:0]        d32_wr_data
  );
  
-@@ -128,26 +127,26 @@
- 
-         // Feedback delay
-         if (SPAN == 128) begin : g_d128
--            dpp_fft_delay_ram #(
-+            dpp_fft_delay_pair #(
-                 .DELAY (SPAN)
-             ) u_delay (
--                .clk     (clk),
--                .rst_n   (rst_n),
--                .run     (run),
--                .in_re   (feedback_re),
--                .in_im   (feedback_im),
--                .out_re  (delayed_re),
--                .out_im  (delayed_im),
--                .rd_en   (d128_rd_en),
--                .rd_addr (d128_rd_addr),
--                .rd_data (d128_rd_data),
--                .wr_en   (d128_wr_en),
--                .wr_addr (d128_wr_addr),
--                .wr_data (d128_wr_data)
-+                .clk         (clk),
-+                .rst_n       (rst_n),
-+                .run         (run),
-+                .in_re       (feedback_re),
-+                .in_im       (feedback_im),
-+                .out_re      (delayed_re),
-+                .out_im      (delayed_im),
-+                .mem_enable  (d128_enable),
-+                .mem_write   (d128_write),
-+                .mem_addr    (d128_addr),
-+                .mem_wr_data (d128_wr_data),
-+                .mem_rd_data (d128_rd_data)
+@@ -147,7 +147,8 @@
              );
          end else if (SPAN == 64) begin : g_d64
              dpp_fft_delay_ram #(
@@ -347,7 +211,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_fft.sv b/rtl/dpp_fft.sv
              ) u_delay (
                  .clk     (clk),
                  .rst_n   (rst_n),
-@@ -165,7 +164,8 @@
+@@ -165,7 +166,8 @@
              );
          end else if (SPAN == 32) begin : g_d32
              dpp_fft_delay_ram #(
@@ -357,120 +221,6 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_fft.sv b/rtl/dpp_fft.sv
              ) u_delay (
                  .clk     (clk),
                  .rst_n   (rst_n),
-@@ -230,10 +230,9 @@
- 
-     // The 128-point FFT starts with the 64-word delay.
-     if (POINTS < 256) begin : g_no_d128
--        assign d128_rd_en   = 1'b0;
--        assign d128_rd_addr = '0;
--        assign d128_wr_en   = 1'b0;
--        assign d128_wr_addr = '0;
-+        assign d128_enable  = 1'b0;
-+        assign d128_write   = 1'b0;
-+        assign d128_addr    = '0;
-         assign d128_wr_data = '0;
-     end
- 
-diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_fft_delay_pair.sv b/rtl/dpp_fft_delay_pair.sv
---- a/rtl/dpp_fft_delay_pair.sv
-+++ b/rtl/dpp_fft_delay_pair.sv
-@@ -0,0 +1,96 @@
-+// ---------------------------------------------------------------------------
-+// dpp_fft_delay_pair.sv  Long feedback delay in a single-port SRAM
-+// ---------------------------------------------------------------------------
-+
-+module dpp_fft_delay_pair #(
-+    parameter int DELAY = 128
-+) (
-+    input  logic               clk,
-+    input  logic               rst_n,
-+    input  logic               run,
-+    input  logic signed [15:0] in_re,
-+    input  logic signed [15:0] in_im,
-+    output logic signed [15:0] out_re,
-+    output logic signed [15:0] out_im,
-+    output logic               mem_enable,
-+    output logic               mem_write,
-+    output logic [5:0]         mem_addr,
-+    output logic [63:0]        mem_wr_data,
-+    input  logic [63:0]        mem_rd_data
-+);
-+
-+    // DELAY must be even and from 6 to 128, because each address holds a
-+    // pair of words. A pair spends DELAY - 5 cycles in the array and is read
-+    // five cycles before its address is written again, so the read pointer
-+    // starts two pairs ahead of the write pointer.
-+    localparam int         PAIRS      = DELAY / 2;
-+    localparam logic [5:0] LAST_PAIR  = 6'(PAIRS - 1);
-+    localparam logic [5:0] READ_START = 6'(2);
-+
-+    logic        phase;
-+    logic [5:0]  write_pointer;
-+    logic [5:0]  read_pointer;
-+    logic [31:0] first_word;
-+    logic [63:0] read_pair;
-+    logic [31:0] second_word;
-+    logic [31:0] out_word;
-+
-+    // ------------------------------------------------------------------------
-+    // Pair phase and macro control
-+    // ------------------------------------------------------------------------
-+
-+    // The phase returns to zero with the pointers whenever run is low,
-+    // because their start values hold only for a schedule that opens with
-+    // the first word of a pair.
-+    always_ff @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+            phase         <= 1'b0;
-+            mem_enable    <= 1'b0;
-+            mem_write     <= 1'b0;
-+            mem_addr      <= '0;
-+            write_pointer <= '0;
-+            read_pointer  <= READ_START;
-+        end else if (!run) begin
-+            phase         <= 1'b0;
-+            mem_enable    <= 1'b0;
-+            mem_write     <= 1'b0;
-+            mem_addr      <= '0;
-+            write_pointer <= '0;
-+            read_pointer  <= READ_START;
-+        end else begin
-+            phase      <= ~phase;
-+            mem_enable <= 1'b1;
-+            mem_write  <= phase;
-+            if (phase) begin
-+                mem_addr      <= write_pointer;
-+                write_pointer <= write_pointer == LAST_PAIR ? '0 : write_pointer + 1'b1;
-+            end else begin
-+                mem_addr     <= read_pointer;
-+                read_pointer <= read_pointer == LAST_PAIR ? '0 : read_pointer + 1'b1;
-+            end
-+        end
-+    end
-+
-+    // ------------------------------------------------------------------------
-+    // Write registers
-+    // ------------------------------------------------------------------------
-+
-+    always_ff @(posedge clk) begin
-+        first_word  <= {in_re, in_im};
-+        mem_wr_data <= {first_word, in_re, in_im};
-+    end
-+
-+    // ------------------------------------------------------------------------
-+    // Capture and output registers
-+    // ------------------------------------------------------------------------
-+
-+    always_ff @(posedge clk) begin
-+        read_pair   <= mem_rd_data;
-+        second_word <= read_pair[31:0];
-+        out_word    <= phase ? read_pair[63:32] : second_word;
-+    end
-+
-+    assign out_re = out_word[31:16];
-+    assign out_im = out_word[15:0];
-+
-+endmodule
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_fft_delay_ram.sv b/rtl/dpp_fft_delay_ram.sv
 --- a/rtl/dpp_fft_delay_ram.sv
 +++ b/rtl/dpp_fft_delay_ram.sv
@@ -533,59 +283,6 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_registers.sv b/rtl/dpp_registers.s
  
    logic [9:0] write_addr;
    logic [9:0] read_addr;
-diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_sram_1p_64x64.sv b/rtl/dpp_sram_1p_64x64.sv
---- a/rtl/dpp_sram_1p_64x64.sv
-+++ b/rtl/dpp_sram_1p_64x64.sv
-@@ -0,0 +1,49 @@
-+// ---------------------------------------------------------------------------
-+// dpp_sram_1p_64x64.sv  Single-port 64x64 SRAM wrapper
-+// ---------------------------------------------------------------------------
-+
-+module dpp_sram_1p_64x64 (
-+    input  logic        clk,
-+    input  logic        enable,
-+    input  logic        write,
-+    input  logic [5:0]  addr,
-+    input  logic [63:0] wr_data,
-+    output logic [63:0] rd_data
-+);
-+
-+    // The two words of a pair take alternate bits, so that each bit of one
-+    // word has its pin beside the same bit of the other. In order they would
-+    // lie 414.5 um apart.
-+    logic [63:0] macro_din;
-+    logic [63:0] macro_dout;
-+
-+    for (genvar i = 0; i < 32; i++) begin : g_interleave
-+        assign macro_din[2 * i + 1] = wr_data[32 + i];
-+        assign macro_din[2 * i]     = wr_data[i];
-+        assign rd_data[32 + i]      = macro_dout[2 * i + 1];
-+        assign rd_data[i]           = macro_dout[2 * i];
-+    end
-+
-+    // A write leaves the read data unchanged (REN low during writes). DLY is
-+    // tied high as the macro's datasheet asks; the BIST path is held inactive.
-+    RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
-+        .A_CLK       (clk),
-+        .A_MEN       (enable),
-+        .A_WEN       (write),
-+        .A_REN       (~write),
-+        .A_ADDR      (addr),
-+        .A_DIN       (macro_din),
-+        .A_DLY       (1'b1),
-+        .A_DOUT      (macro_dout),
-+        .A_BM        ('1),
-+        .A_BIST_CLK  (1'b0),
-+        .A_BIST_EN   (1'b0),
-+        .A_BIST_MEN  (1'b0),
-+        .A_BIST_WEN  (1'b0),
-+        .A_BIST_REN  (1'b0),
-+        .A_BIST_ADDR ('0),
-+        .A_BIST_DIN  ('0),
-+        .A_BIST_BM   ('0)
-+    );
-+
-+endmodule
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_sram_2p_64x32.sv b/rtl/dpp_sram_2p_64x32.sv
 --- a/rtl/dpp_sram_2p_64x32.sv
 +++ b/rtl/dpp_sram_2p_64x32.sv

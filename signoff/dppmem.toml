@@ -18,12 +18,9 @@ gds   = "build/$variant/final/dpp.gds"
 # Memories
 # ---------------------------------------------------------------------------
 
-# The three long FFT delays, on the kit's 64-word macros
+# The 64- and 32-word FFT delays, on the kit's 64-word two-port macro
 [[macro]]
 name = "RM_IHPSG13_2P_64x32_c2"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
 # Clock-domain crossings in shift
