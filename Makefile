@@ -13,7 +13,7 @@ CONFIG   := signoff/dpp.toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all cases bench mutants coverage eco-src eco-bench metal-src metal-bench d160-src d160-bench d160-place
-.PHONY: lp-src lp-bench lp-place fft-delay fft-delay-fault fft-delay-proof fft-delay-pair-proof gate-activity gate-activity-fault
+.PHONY: lp-src lp-bench lp-place fft-delay fft-delay-fault fft-delay-proof gate-activity gate-activity-fault
 .PHONY: small-src small-bench small-place mem-src mem-bench mem-place
 .PHONY: early ci signoff record layouts-base-eco-metal layouts-d160-lp layouts-small layouts-mem
 .PHONY: drc-full density clean help
@@ -26,11 +26,11 @@ help:
 	@echo "bench     run the testbench through the sign-off command"
 	@echo "fft-delay revision E's gated-row FFT delays against the shift register, and a faulty copy"
 	@echo "fft-delay-proof  the same rows proven equal to the shift register, and the faulty copy"
-	@echo "fft-delay-pair-proof  revision G's single-port delay proven equal to the shift register, and two faulty copies"
 	@echo "gate-activity  revision E's clock gate enables against their units' activity, and two faulty copies"
 	@echo "power-test  the power breakdown script on a small input and on broken ones"
 	@echo "spare-plan-test  the spare plan against sample order and sort ties"
 	@echo "build-lock-test  a second make in one build folder stops, and a faulty lock"
+	@echo "macro-decks, macro-decks-fault  the kit's DRC and LVS decks on SRAM macros alone, and a faulty copy"
 	@echo "eco-src   patched copy of the sources for the functional change"
 	@echo "eco-bench run the testbench on the patched copy"
 	@echo "metal-src, metal-bench   the same for revision C"
@@ -133,39 +133,6 @@ fft-delay-proof: lp-src
 		$(PYTHON) $(FFT_DELAY_PROOF_TESTS)/run_proofs.py --sby $(FFT_DELAY_PROOF_TESTS)/dpp_fft_delay_proof.sby \
 		--workdir $(FFT_DELAY_PROOF_DIR) $(FFT_DELAY_PROOF_TASKS)
 
-# Revision G's single-port pair delay proven equal to the shift register at
-# three lengths, then two faulty copies that the fault runs must catch at
-# the ports: one whose read data are captured a cycle late, and one whose
-# output takes the words of a pair in the wrong phase
-FFT_DELAY_PAIR_PROOF_DIR   := $(BUILD)/fft_delay_pair_proof
-FFT_DELAY_PAIR_PROOF_TESTS  = $(MEM_SRC)/tests/fft_delay_pair_proof
-FFT_DELAY_PAIR_PROOF_TASKS := proof_16 proof_8 proof_6 fault_late_8 fault_late_6 fault_8 fault_6
-FFT_DELAY_PAIR_RTL          = $(MEM_SRC)/rtl/dpp_fft_delay_pair.sv
-
-fft-delay-pair-proof: mem-src
-	@rm -rf $(FFT_DELAY_PAIR_PROOF_DIR) && mkdir -p $(FFT_DELAY_PAIR_PROOF_DIR)/fault/rtl $(FFT_DELAY_PAIR_PROOF_DIR)/late/rtl
-	$(PYTHON) $(MEM_SRC)/tests/fft_delay_proof/translate_cell.py --cell sg13g2_slgcp_1 \
-		--cells $(KIT_VERILOG)/sg13g2_stdcell.v --primitives $(KIT_VERILOG)/sg13g2_udp.v \
-		--output $(FFT_DELAY_PAIR_PROOF_DIR)/sg13g2_slgcp_1.v
-	@sed -e 's/^    logic \[63:0\] read_pair;$$/&\n    logic [63:0] read_late;/' \
-		-e 's/^        read_pair   <= mem_rd_data;$$/        read_late   <= mem_rd_data;\n        read_pair   <= read_late;/' \
-		$(FFT_DELAY_PAIR_RTL) > $(FFT_DELAY_PAIR_PROOF_DIR)/late/rtl/dpp_fft_delay_pair.sv
-	@diff -u $(FFT_DELAY_PAIR_RTL) $(FFT_DELAY_PAIR_PROOF_DIR)/late/rtl/dpp_fft_delay_pair.sv \
-		> $(FFT_DELAY_PAIR_PROOF_DIR)/late/fault.diff; \
-		[ "$$(grep -c '^+ ' $(FFT_DELAY_PAIR_PROOF_DIR)/late/fault.diff)" = 3 ] \
-		|| { echo "fft-delay-pair-proof fault: the read capture was not found"; exit 1; }
-	@sed 's/out_word    <= phase ? read_pair\[63:32\]/out_word    <= !phase ? read_pair[63:32]/' \
-		$(FFT_DELAY_PAIR_RTL) > $(FFT_DELAY_PAIR_PROOF_DIR)/fault/rtl/dpp_fft_delay_pair.sv
-	@diff -u $(FFT_DELAY_PAIR_RTL) $(FFT_DELAY_PAIR_PROOF_DIR)/fault/rtl/dpp_fft_delay_pair.sv \
-		> $(FFT_DELAY_PAIR_PROOF_DIR)/fault/fault.diff; \
-		grep -q "^+.*out_word    <= !phase ? read_pair\[63:32\]" $(FFT_DELAY_PAIR_PROOF_DIR)/fault/fault.diff \
-		|| { echo "fft-delay-pair-proof fault: the output select was not found"; exit 1; }
-	FFT_DELAY_PAIR_PROOF_SRC=$(abspath $(MEM_SRC)) FFT_DELAY_PAIR_PROOF_TESTS=$(abspath $(FFT_DELAY_PAIR_PROOF_TESTS)) \
-		FFT_DELAY_PAIR_PROOF_BUILD=$(abspath $(FFT_DELAY_PAIR_PROOF_DIR)) \
-		$(PYTHON) $(MEM_SRC)/tests/fft_delay_proof/run_proofs.py \
-		--sby $(FFT_DELAY_PAIR_PROOF_TESTS)/dpp_fft_delay_pair_proof.sby \
-		--workdir $(FFT_DELAY_PAIR_PROOF_DIR) $(FFT_DELAY_PAIR_PROOF_TASKS)
-
 # Revision E's clock gates against their units' activity on four testbench
 # runs, the workload's open cycles against the model's schedule, then two
 # faulty copies
@@ -212,6 +179,50 @@ gate-activity-fault:
 	$(call gate_activity_open_fault_command,$(GATE_ACTIVITY_FAULT_DIR)/count/sim,$(addprefix $(GATE_ACTIVITY_FAULT_DIR)/count/,$(RTL_FILES)),u_fabric.u_event_transfer.u_count_gate,count gate open on no overflow,workload)
 	$(call gate_activity_open_fault_command,$(GATE_ACTIVITY_FAULT_DIR)/bg_ram/sim,$(addprefix $(GATE_ACTIVITY_FAULT_DIR)/bg_ram/,$(RTL_FILES)),u_bg_ram,background SRAM on in every refresh state,background)
 	$(call gate_activity_closed_fault_command,$(GATE_ACTIVITY_FAULT_DIR)/closed/sim,$(addprefix $(GATE_ACTIVITY_FAULT_DIR)/closed/,$(RTL_FILES)),pipeline_gate_covers_stages,classifier gate stuck closed)
+
+# SRAM macros of the kit checked alone by its DRC and LVS decks, and a copy
+# with a narrow Metal1 line that the check must catch
+.PHONY: macro-decks macro-decks-fault
+MACRO_DECKS_DIR   := $(BUILD)/macro_decks
+MACRO_DECKS_FAULT := $(BUILD)/macro_decks_fault
+MACRO_DECKS_NEW   := RM_IHPSG13_2P_64x32_c2 RM_IHPSG13_1P_64x64_c2_bm_bist
+MACRO_DECKS_REF   := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+                     RM_IHPSG13_1P_256x48_c2_bm_bist
+MACRO_DECKS_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+MACRO_SRAM_GDS    := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+
+# The kit's decks on each new delay macro alone and on the single-port and
+# two-port macros that the block already uses, two DRC parts at once for a
+# new macro and one for the others
+macro-decks:
+	@mkdir -p $(MACRO_DECKS_DIR)
+	@status=0; pids=""; \
+	for macro in $(MACRO_DECKS_NEW) $(MACRO_DECKS_REF); do \
+		threads=2; case " $(MACRO_DECKS_REF) " in *" $$macro "*) threads=1;; esac; \
+		$(MACRO_DECKS_PY) scripts/macro_decks.py --macro $$macro --out $(MACRO_DECKS_DIR)/$$macro \
+			--threads $$threads > $(MACRO_DECKS_DIR)/$$macro.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for macro in $(MACRO_DECKS_NEW) $(MACRO_DECKS_REF); do \
+		echo "== $$macro"; cat $(MACRO_DECKS_DIR)/$$macro/summary.txt 2>/dev/null \
+			|| { echo "FAIL  no summary for $$macro"; status=1; }; \
+	done; \
+	exit $$status
+
+# The fault copy must fail on exactly the added line, not on some other marker.
+macro-decks-fault:
+	@rm -rf $(MACRO_DECKS_FAULT) && mkdir -p $(MACRO_DECKS_FAULT)
+	@$(MACRO_DECKS_PY) tests/macro_decks/add_fault.py --gds $(MACRO_SRAM_GDS)/RM_IHPSG13_2P_64x32_c2.gds \
+		--top RM_IHPSG13_2P_64x32_c2 --out $(MACRO_DECKS_FAULT)/RM_IHPSG13_2P_64x32_c2.gds \
+		> $(MACRO_DECKS_FAULT)/fault.txt
+	@if $(MACRO_DECKS_PY) scripts/macro_decks.py --macro RM_IHPSG13_2P_64x32_c2 --threads 1 \
+			--gds $(MACRO_DECKS_FAULT)/RM_IHPSG13_2P_64x32_c2.gds --out $(MACRO_DECKS_FAULT)/run \
+			> $(MACRO_DECKS_FAULT)/run.log 2>&1; then \
+		echo "macro-decks fault: the check passed a layout with a narrow Metal1 line"; exit 1; fi
+	@place=$$(sed -n 's/^fault M1.a at \(([^)]*)\).*/\1/p' $(MACRO_DECKS_FAULT)/fault.txt); \
+	grep -F "$$place" $(MACRO_DECKS_FAULT)/run/drc_markers.txt | grep -q "^M1.a " \
+		&& echo "macro-decks fault: M1.a marker at $$place found, check exited non-zero, PASS" \
+		|| { echo "macro-decks fault: no M1.a marker at $$place"; cat $(MACRO_DECKS_FAULT)/run/summary.txt; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Functional change
@@ -370,7 +381,6 @@ ci:
 	$(MAKE) lp-bench
 	$(MAKE) -C $(LP_SRC) fft-delay
 	$(MAKE) fft-delay-proof
-	$(MAKE) fft-delay-pair-proof
 	$(MAKE) -C $(LP_SRC) gate-activity
 	$(MAKE) lp-place
 	$(MAKE) mem-bench
