@@ -576,40 +576,40 @@ scripts were written, looking for faults against the budgets and at limits.
 The kit's views of the two new macros, revision F's final netlist with its
 slow parasitics and a cycle model of the single-port delay gave the
 figures. The faults of that review (G-1 to G-4) and those found in the
-plan's own review (G-5 to G-8) are listed below. Run R25 checks each new
-macro alone, run R26 is the trial of revision G and run R27 its closure and
-sign-off.
+plan's own review (G-5 to G-8) are listed below. Run R25 then checked each
+new macro alone: the single-port macro failed the kit's DRC deck, so
+``u_fft_d128`` keeps its 256-word macro and the findings on the
+single-port delay (G-1, G-2, G-3) no longer apply to the built revision.
+Run R26 is the trial of revision G and run R27 its closure and sign-off.
 
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | id    | failing case                             | severity | fix                                  | test or run        |
 +=======+==========================================+==========+======================================+====================+
-| G-1   | A single-port delay that reads each      | serious  | The delay registers every macro      | pair delay proof   |
-|       | address one cycle before it is written   |          | input and the capture, holds the     | at 6, 8 and 16     |
-|       | again keeps a pair 127 cycles in the     |          | second word and registers the        | words with a late  |
-|       | array, and the write register, the read  |          | output. A pair spends DELAY - 5 =    | read caught,       |
-|       | access and the capture add three more.   |          | 123 cycles in the array, read five   | bench on RTL and   |
-|       | Both words leave after 130 cycles, not   |          | cycles before its address is written | netlists           |
-|       | 128.                                     |          | again, with the read pointer two     | (passes)           |
-|       |                                          |          | pairs ahead (17.2).                  |                    |
+| G-1   | A single-port delay that reads each      | serious  | The single-port delay was designed   | R25 (the macro     |
+|       | address one cycle before it is written   |          | to keep a pair 123 cycles in the     | fails alone), the  |
+|       | again keeps a pair 127 cycles in the     |          | array, reading it five cycles before | delay's proof at   |
+|       | array, and the write register, the read  |          | its address is written again, and    | 6, 8 and 16 words  |
+|       | access and the capture add three more.   |          | was proven equal to the shift        | before R25 (not    |
+|       | Both words leave after 130 cycles, not   |          | register. It is not built, because   | kept)              |
+|       | 128.                                     |          | its macro failed the deck alone.     |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| G-2   | The flow takes an SRAM's views from the  | minor    | The two new macros take the kit's    | R25 on the kit's   |
-|       | layout platform where it has them. The   |          | views in the flow as in sign-off.    | GDS and CDL,       |
-|       | platform's Liberty of the single-port    |          | ``u_bg_ram`` keeps the platform's    | sign-off of R27    |
-|       | 64-word macro limits its outputs to      |          | views, as in revisions A to F.       |                    |
-|       | 6.4e-14 pF, so repair would buffer all   |          |                                      |                    |
-|       | 64 outputs, and its GDS has no outline   |          |                                      |                    |
+| G-2   | The flow takes an SRAM's views from the  | minor    | None needed in the built revision,   | R25                |
+|       | layout platform where it has them. The   |          | whose new macro has only the kit's   |                    |
+|       | platform's Liberty of the single-port    |          | views.                               |                    |
+|       | 64-word macro limits its outputs to      |          |                                      |                    |
+|       | 6.4e-14 pF, and its GDS has no outline   |          |                                      |                    |
 |       | shape.                                   |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| G-3   | With the first word of a pair in bits    | minor    | The wrapper puts the two words on    | pair delay proof   |
-|       | 63 to 32 and the second in 31 to 0, the  |          | alternate bits, 11.2 um apart.       | (through the       |
-|       | two pins of each output select lie       |          |                                      | wrapper), R26 and  |
-|       | 414.5 um apart.                          |          |                                      | R27 read paths     |
+| G-3   | With the first word of a pair in bits    | minor    | None needed in the built revision.   | R25                |
+|       | 63 to 32 and the second in 31 to 0, the  |          |                                      |                    |
+|       | two pins of each output select of the    |          |                                      |                    |
+|       | single-port macro lie 414.5 um apart.    |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| G-4   | The bands lose 18.9 um of height, not    | minor    | The FFT band takes all three         | R26 (attempts T1   |
-|       | 37.8, because ``u_win_ram`` becomes the  |          | pockets and the lower band keeps     | to T12, band       |
-|       | north row's tallest macro. The pocket    |          | revision F's area. The channel and   | densities,         |
-|       | under ``u_fft_d64`` misses revision F's  |          | passage were set at the global route |                    |
-|       | Metal3 hot spot 25 um east of it, and a  |          | (17.3).                              | route gate), R27   |
+| G-4   | The bands lose 18.9 um of height, not    | minor    | The FFT band takes the pockets and   | R26 (attempts T1   |
+|       | 37.8, because ``u_win_ram`` becomes the  |          | the lower band keeps revision F's    | to T12 and U1,     |
+|       | north row's tallest macro. The pocket    |          | area. The channel and passage were   | band densities,    |
+|       | under ``u_fft_d64`` misses revision F's  |          | set at the global route (17.4).      | route gate), R27   |
+|       | Metal3 hot spot 25 um east of it, and a  |          |                                      |                    |
 |       | band at revision F's height overflowed   |          |                                      |                    |
 |       | there in run R21.                        |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
@@ -623,11 +623,11 @@ sign-off.
 |       | utilization of 52% need a die of about   |          | recorded against the 52%.            |                    |
 |       | 2,900,000 um2.                           |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| G-7   | The plan's energy per access used the    | serious  | ``u_fft_d128`` moved to the          | R27 power by unit  |
-|       | write-through figures of one port and    |          | single-port macro, and the energies  | and over the       |
-|       | rejected the single-port macro, which at |          | are given by enable condition        | streaming window   |
-|       | 44.78 pJ a cycle saves power and 45,800  |          | (17.1).                              |                    |
-|       | um2 as well.                             |          |                                      |                    |
+| G-7   | The plan's energy per access used the    | serious  | The energies are given by enable     | R27 power by unit  |
+|       | write-through figures of one port and    |          | condition (17.1). The single-port    | and over the       |
+|       | rejected the single-port macro, which at |          | macro was then chosen for            | streaming window   |
+|       | 44.78 pJ a cycle saves power and 45,800  |          | ``u_fft_d128``, and dropped after    |                    |
+|       | um2 as well.                             |          | R25.                                 |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 | G-8   | Offsets written as the macro's length    | minor    | The offset is 64 - (DELAY - 3), 3    | bench on RTL and   |
 |       | less the delay less the register stages  |          | and 35 (17.2).                       | netlists (passes)  |
@@ -638,10 +638,8 @@ sign-off.
 The review found no fault in the new macros' pins and supplies, which
 match the wrappers and the grid's global connections, in the two-port
 offsets, whose pointers and enables reset together on ``run`` low, in the
-SRAM read budget (clock to output 5.302 ns for the two-port and 5.241 ns
-for the single-port macro at the table point, against 5.34 ns for the
-256-word one), in the inputs' setup and hold tables, which lie within
-0.05 ns of the 256-word macro's, in the pins per edge, in the spare
-groups' reach or in the IR drop. The tie cells fall from 762 on the three
-256-word FFT macros to 276. Placement, routing and IR drop were not run in
-the review.
+SRAM read budget (clock to output 5.302 ns for the two-port 64-word macro
+at the table point, against 5.34 ns for the 256-word one), in the inputs'
+setup and hold tables, which lie within 0.05 ns of the 256-word macro's, in
+the pins per edge, in the spare groups' reach or in the IR drop.
+Placement, routing and IR drop were not run in the review.

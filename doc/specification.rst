@@ -1987,16 +1987,18 @@ otherwise.
 17 Compact part on small delay macros
 =====================================
 
-Revision G is revision F's function with the FFT's three long feedback
-delays on the kit's 64-word macros, in a smaller outline. The 128-, 64- and
-32-word delays of revisions A to F use a half, a quarter and an eighth of a
-256-word two-port macro. In revision G ``u_fft_d64`` and ``u_fft_d32`` sit
-on the 64-word two-port macro and ``u_fft_d128`` on the 64-word single-port
-macro, which holds two words at each address. The die is exactly 1.6:1 and
-at most 2,345,000 um2, 75% of the 144 MHz part's outline goal. Every other
-target is revision E's, power included, the function stays cycle- and
-bit-exact, and the pins keep the base's edges and their order along each
-edge. The differences from revision F are listed below.
+Revision G is revision F's function with two of the FFT's long feedback
+delays on the kit's 64-word two-port macro, in a smaller outline. The 128-,
+64- and 32-word delays of revisions A to F use a half, a quarter and an
+eighth of a 256-word two-port macro. In revision G ``u_fft_d64`` and
+``u_fft_d32`` sit on RM_IHPSG13_2P_64x32_c2. ``u_fft_d128`` keeps its
+256-word macro, because the kit's 64-word single-port macro, which would
+have held its words in pairs, failed the kit's DRC deck when checked alone
+(Porirua-DPP run record R25). The die is exactly 1.6:1 and at most
+2,345,000 um2, 75% of the 144 MHz part's outline goal. Every other target
+is revision E's, power included, the function stays cycle- and bit-exact,
+and the pins keep the base's edges and their order along each edge. The
+differences from revision F are listed below.
 
 +--------------------------------+----------------------------------------------------------+
 | item                           | revision G                                               |
@@ -2004,9 +2006,9 @@ edge. The differences from revision F are listed below.
 | ``ID`` bits 7:0                | revision code 0x07, so ``ID`` reads 0x4450_0807 at N =   |
 |                                | 256 (Porirua-DPP Interface, section 3)                   |
 +--------------------------------+----------------------------------------------------------+
-| FFT delay macros               | RM_IHPSG13_1P_64x64_c2_bm_bist for ``u_fft_d128``,       |
-|                                | RM_IHPSG13_2P_64x32_c2 for ``u_fft_d64`` and             |
-|                                | ``u_fft_d32`` (section 17.1)                             |
+| FFT delay macros               | RM_IHPSG13_2P_64x32_c2 for ``u_fft_d64`` and             |
+|                                | ``u_fft_d32``, the 256-word two-port macro for           |
+|                                | ``u_fft_d128`` as before (section 17.1)                  |
 +--------------------------------+----------------------------------------------------------+
 | die                            | 1,935.36 x 1,209.60 um, 2,341,011 um2 (section 17.3)     |
 +--------------------------------+----------------------------------------------------------+
@@ -2025,35 +2027,39 @@ revision F's, laid out anew in the outline.
 17.1 Delay macros
 -----------------
 
-The two new macros and the one that they replace are compared below. Their
-views (LEF, Liberty, GDS and model) are the kit's. The layout platform's
-copy of the single-port macro limits its outputs to 6.4e-14 pF and has no
-outline shape in its GDS, so the flow takes the kit's views for both new
-macros, as sign-off does. The clock-to-output is the slow corner's at an
-input slew of 0.19 ns and a load of 10 fF (section 10.1).
+The new macro and the one that it replaces are compared below. The
+clock-to-output is the slow corner's at an input slew of 0.19 ns and a
+load of 10 fF (section 10.1).
 
-+-------------------------------+---------------------+---------------------+---------------------+
-| figure                        | 2P 256x32 (A to F)  | 2P 64x32            | 1P 64x64            |
-+===============================+=====================+=====================+=====================+
-| size (um)                     | 702.83 x 136.97     | 702.83 x 74.87      | 784.48 x 64.36      |
-+-------------------------------+---------------------+---------------------+---------------------+
-| area (um2)                    | 96,267              | 52,621              | 50,489              |
-+-------------------------------+---------------------+---------------------+---------------------+
-| address bits, bit mask, BIST  | 8, yes, yes         | 6, no, no           | 6, yes, yes         |
-+-------------------------------+---------------------+---------------------+---------------------+
-| clock to output, slow (ns)    | 5.34                | 5.302               | 5.241               |
-+-------------------------------+---------------------+---------------------+---------------------+
-| energy of one read and one    | 59.46 pJ            | 46.83 pJ            | 44.78 pJ a cycle    |
-| write, typical                |                     |                     | (39.05 read, 50.50  |
-|                               |                     |                     | write)              |
-+-------------------------------+---------------------+---------------------+---------------------+
++-------------------------------+-------------------------+-------------------------+
+| figure                        | RM_IHPSG13_2P_256x32    | RM_IHPSG13_2P_64x32_c2  |
+|                               | (revisions A to F)      |                         |
++===============================+=========================+=========================+
+| size (um)                     | 702.83 x 136.97         | 702.83 x 74.87          |
++-------------------------------+-------------------------+-------------------------+
+| area (um2)                    | 96,267                  | 52,621                  |
++-------------------------------+-------------------------+-------------------------+
+| address bits, bit mask, BIST  | 8, yes, yes             | 6, no, no               |
++-------------------------------+-------------------------+-------------------------+
+| clock to output, slow (ns)    | 5.34                    | 5.302                   |
++-------------------------------+-------------------------+-------------------------+
+| energy of one read and one    | 59.46 pJ                | 46.83 pJ                |
+| write, typical                |                         |                         |
++-------------------------------+-------------------------+-------------------------+
 
-The macro area falls by 133,070 um2 to 504,763 um2. The wrappers tie
-``DLY`` high and hold the BIST inputs inactive. The single-port wrapper
-ties ``A_BM`` high and ``A_REN`` to the inverse of the write enable, so a
-write leaves the read data unchanged, and puts the two words of a pair on
-alternate bits, whose pins lie 11.2 um apart. In order the two bits of an
-output select would lie 414.5 um apart.
+The macro has the 256-word macro's ports less the bit masks and the BIST
+inputs, with its signal pins on Metal2 at the same x positions along its
+lower edge. The wrapper ``dpp_sram_2p_64x32`` reads on port A and writes
+on port B and ties ``DLY`` high. The macro area falls by 87,292 um2 to
+550,539 um2. The kit has no view of this macro on the layout platform, so
+the flow and sign-off read the same kit views.
+
+The single-port RM_IHPSG13_1P_64x64_c2_bm_bist would have held the
+128-word delay as 64 pairs of words and saved a further 45,778 um2 and
+about 2.1 mW while streaming. Checked alone, its GDS broke the deck's
+off-grid rule at 1,024 corners of a Metal1 pin shape in its bit-line
+driver cell, so it is not used. The single-port macros that the block
+already uses carry the same cell (Porirua-DPP Integration Notes, section 9).
 
 17.2 Delays
 -----------
@@ -2063,44 +2069,12 @@ pointers modulo 64. A word spends DELAY - 3 cycles in the array, and the
 write register, the read access and the capture register make up the rest,
 so the read pointer starts 64 - (DELAY - 3) ahead of the write pointer: 3
 for the 64-word delay and 35 for the 32-word delay. These are the low six
-bits of the 8-bit start values of revisions A to F.
+bits of the 8-bit start values of revisions A to F, so the delays' function
+and timing are unchanged. The 128-word delay is revision F's.
 
-The 128-word delay (``dpp_fft_delay_pair``) makes one access in each cycle
-while ``run`` is high, a read and a write in turn. Cycle k counts from the
-first cycle with ``run`` high, and pair j holds the words that entered in
-cycles 2j and 2j + 1. Its schedule is given below.
-
-+----------------------------+----------------------------------------------------------+
-| cycle                      | action                                                   |
-+============================+==========================================================+
-| 2j                         | the first word is held in the write register             |
-+----------------------------+----------------------------------------------------------+
-| 2j + 1                     | the pair is registered for the macro                     |
-+----------------------------+----------------------------------------------------------+
-| 2j + 2                     | the pair is written at address j mod 64                  |
-+----------------------------+----------------------------------------------------------+
-| 2j + 125                   | the pair is read, five cycles before its address is      |
-|                            | written again                                            |
-+----------------------------+----------------------------------------------------------+
-| 2j + 127                   | the 64-bit read is held in the capture register at the   |
-|                            | macro's pins                                             |
-+----------------------------+----------------------------------------------------------+
-| 2j + 128, 2j + 129         | the first and the second word leave the output register  |
-+----------------------------+----------------------------------------------------------+
-
-A pair spends DELAY - 5 = 123 cycles in the array, and the read pointer
-starts two pairs ahead of the write pointer. Every macro input comes from a
-register. The first cycle with ``run`` low returns the phase, the pointers
-and the enables to their start values, and the pipeline gate then stops the
-delay's clock with the macro disabled, while the macro keeps
-``clk_sample``. The module takes any even DELAY from 6 to 128, and its
-equality with a shift register of its length is proven at 6, 8 and 16
-words through stops and restarts (``tests/fft_delay_pair_proof``).
-
-While streaming at 144 MHz the new macros save about 1.8 mW on each of
-``u_fft_d64`` and ``u_fft_d32`` and 2.1 mW on ``u_fft_d128`` in the typical
-Liberty, 5.7 mW in all. The pair delay's 245 registers take part of this
-back, and run record R27 gives the measured figures.
+While streaming at 144 MHz the new macro saves about 1.8 mW on each of
+``u_fft_d64`` and ``u_fft_d32`` in the typical Liberty. Run record R27
+gives the measured figures on the workload and over the streaming window.
 
 17.3 Outline
 ------------
@@ -2121,12 +2095,12 @@ the synthesized netlist, which the flow repeats on every run.
 | core of 62 steps                         | 1,874.88 x 1,171.80 um, 2,196,984    |
 |                                          | um2                                  |
 +------------------------------------------+--------------------------------------+
-| standard cells, scan flops included,     | 933,434 um2                          |
+| standard cells, scan flops included,     | 920,311 um2                          |
 | before clock tree and repair             |                                      |
 +------------------------------------------+--------------------------------------+
-| macros                                   | 504,762 um2                          |
+| macros                                   | 550,539 um2                          |
 +------------------------------------------+--------------------------------------+
-| utilization                              | 65.5% (base 52.1%, revision F 66.6%) |
+| utilization                              | 67.0% (base 52.1%, revision F 66.6%) |
 +------------------------------------------+--------------------------------------+
 
 One step smaller, the south row of 1,799.26 um with its channels would
@@ -2137,7 +2111,7 @@ leave 45 um of the core's width for the 32 south pins east of
 ---------------
 
 The rows, orientations and the order within each row are revision F's. The
-new macros are 62 to 73 um lower than the ones that they replace, so each
+new macros are 62.1 um lower than the ones that they replace, so each
 leaves a pocket of rows beside it, and the edge along which a macro lines
 up decides the band that its pocket opens into. The places are given below,
 as lower-left corners on the die.
@@ -2146,7 +2120,7 @@ as lower-left corners on the die.
 | row                  | orientation  | macros, west to east, x (um)         | y (um)     |
 +======================+==============+======================================+============+
 | north, tops at the   | R0           | ``u_win_ram`` 30.24, ``u_fft_d128``  | 1,069.74,  |
-| core's top edge      |              | 307.20, ``u_fft_d64`` 1,131.84       | 1,122.66,  |
+| core's top edge      |              | 307.20, ``u_fft_d64`` 1,050.24       | 1,050.84,  |
 |                      |              |                                      | 1,115.10   |
 +----------------------+--------------+--------------------------------------+------------+
 | middle, bottoms      | MX           | ``u_brev_ram`` 288.00, ``u_fft_d32`` | 593.46     |
@@ -2156,31 +2130,31 @@ as lower-left corners on the die.
 | bottom edge          |              | 773.28, ``u_bg_ram`` 1,233.60        |            |
 +----------------------+--------------+--------------------------------------+------------+
 
-The pockets under ``u_fft_d128`` (52.9 um) and ``u_fft_d64`` (45.4 um) and
-the one over ``u_fft_d32`` (62.1 um) all open into the FFT band, whose data
-runs east under the north row, turns south to ``u_fft_d32`` and comes back
-west over the middle row. ``u_fft_d32`` keeps its pins toward that band, so
-the pocket lies beside its pins. The middle row stands at 593.46 um, which
-gives the lower band revision F's area in the narrower core (437.6 um of
-height), and the FFT band the rest with its pockets.
+The pocket under ``u_fft_d64`` (64.3 um) and the one over ``u_fft_d32``
+(62.1 um) open into the FFT band, whose data runs east under the north row,
+turns south to ``u_fft_d32`` and comes back west over the middle row.
+``u_fft_d32`` keeps its pins toward that band, so its pocket lies beside
+its pins. The middle row stands at 593.46 um, which gives the lower band
+revision F's area in the narrower core (437.6 um of height), and the FFT
+band the rest with its pockets.
 
 Nets between the bands cross the middle row west of ``u_brev_ram``, in the
 channel between the two middle macros and in a passage at the row's east
-end. With revision F's 60 um channel, the FFT band's pockets drew lower-band
-logic east, and the channel's Metal2 overflowed by 305 tracks at the global
+end. With revision F's 60 um channel, the FFT band's pockets drew
+lower-band logic east, and the channel's Metal2 overflowed at the global
 route. The channel is 100 um and the passage 107.2 um, one gcell wider than
-revision F's, and the gap at the row's west end is 257.8 um. The bands and
-their densities after placement are given below (run record R26). The FFT
-band counts its three pockets and the channels of the north row.
+revision F's, and the gap at the row's west end is 257.8 um (run record
+R26). The bands and their densities after placement are given below. The
+FFT band counts its pockets and the channels of the north row.
 
 +----------------------------+------------------+------------------+------------------------+
 | band                       | height           | free row area    | standard-cell density  |
 +============================+==================+==================+========================+
-| FFT band (window, FFT, bit | 339.31 um, up to | 714,877 um2      | 62.0% (revision F      |
-| reversal)                  | 446.8 um in the  |                  | 57.2%)                 |
+| FFT band (window, FFT, bit | 320.41 um, up to | 669,924 um2      | 63.2% (revision F      |
+| reversal)                  | 446.77 um by the |                  | 57.2%)                 |
 |                            | pockets          |                  |                        |
 +----------------------------+------------------+------------------+------------------------+
-| lower band (power to the   | 437.59 um        | 809,661 um2      | 60.4% (revision F      |
+| lower band (power to the   | 437.59 um        | 809,661 um2      | 61.3% (revision F      |
 | AHB slave)                 |                  |                  | 59.3%)                 |
 +----------------------------+------------------+------------------+------------------------+
 
@@ -2193,7 +2167,7 @@ spread by the rules of section 16.4 within the new edges, as given below.
 +----------+------------------------------------------------+------------------+--------------------+
 | edge     | pins                                           | span (um)        | layer and pitch    |
 +==========+================================================+==================+====================+
-| west     | ``adc_i``, ``adc_q``, ``rst_sample_n``,        | 843.36 to 887.04 | Metal3, 1.68 um    |
+| west     | ``adc_i``, ``adc_q``, ``rst_sample_n``,        | 833.28 to 876.96 | Metal3, 1.68 um    |
 |          | ``clk_sample``, ``adc_valid`` (27)             |                  |                    |
 +----------+------------------------------------------------+------------------+--------------------+
 | south    | ``mark_*``, ``test_mode``, ``scan_en``,        | 1,854.72 to      | Metal2, 1.92 um    |
@@ -2209,7 +2183,7 @@ spread by the rules of section 16.4 within the new edges, as given below.
 ----------------------------------
 
 The grid, the clock trees and the route gate follow sections 16.5 and 16.6.
-The new macros bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on Metal4 like
-the others, and the Metal5 straps at 10.8 um cross each of their supply
-bands at least twice. The three new macros need 276 tie cells on their
-unused inputs, against 762 on the three 256-word macros.
+The new macro brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on Metal4 like
+the others, and the Metal5 straps at 10.8 um cross its supply bands at least
+twice. The two new macros need 72 tie cells on their unused inputs, against
+508 on the two 256-word macros that they replace.

@@ -7,18 +7,28 @@ R26 Trial layouts of revision G
 ####################################
 
 Run R26 placed and globally routed revision G at 6.944 ns in the die that
-the area goal allows, 1,935.36 x 1,209.60 um, at four threads, on revision
-G's own netlist (53,736 cells, 7,712 registers, 933,434 um2 of standard
-cells after scan insertion). Each attempt ran the flow from the floorplan
-to the global route in about 90 s and was judged there, as in run R21: the
-router's overflow over the adjusted capacity, its tightest area, the slack
-of ``clk_sample`` at the slow corner after placement and after the global
-route, and the map of route demand by layer. The bar before detailed
-routing is no overflow and a placed slack above -0.35 ns (5% of the
-period). The macros of every attempt were placed by revision G's rule:
-north row flush with the core's top edge, so that the pockets under
-``u_fft_d128`` and ``u_fft_d64`` open into the FFT band, and the middle
-row's macros level along the edge that the attempt gives.
+the area goal allows, 1,935.36 x 1,209.60 um, at four threads. Each attempt
+ran the flow from the floorplan to the global route in about 90 s and was
+judged there, as in run R21: the router's overflow over the adjusted
+capacity, its tightest area, the slack of ``clk_sample`` at the slow corner
+after placement and after the global route, and the map of route demand by
+layer. The bar before detailed routing is no overflow and a placed slack
+above -0.35 ns (5% of the period).
+
+Attempts T1 to T12 ran on the first plan, with ``u_fft_d128`` on the
+single-port 64-word macro (53,736 cells, 933,434 um2 of standard cells),
+while run R25 was still checking the new macros alone. R25 then found the
+single-port macro failing the kit's deck, so ``u_fft_d128`` went back to
+its 256-word macro, and attempt U1 ran on that netlist (920,311 um2). U1
+kept T12's rows, channel and passage, met both bars and was taken to
+closure (run R27). T12's own closure had reached sign-off with every check
+passing except the record, which it had not yet been given, and was
+dropped with the macro.
+
+The macros of every attempt were placed by revision G's rule: north row
+flush with the core's top edge, so that the pockets under the lower north
+macros open into the FFT band, and the middle row's macros level along the
+edge that the attempt gives.
 
 1 Attempts
 ==========
@@ -71,6 +81,9 @@ router's final count after the repair on the global routes, in tracks.
 +---------+------------------------------------+------------+----------+-----------+--------------------------+
 | T12     | T4 with a 107.2 um passage         | +0.70      | 0        | 102%      | none                     |
 +---------+------------------------------------+------------+----------+-----------+--------------------------+
+| U1      | T12 with ``u_fft_d128`` on its     | +0.68      | 0        | 87%       | none                     |
+|         | 256-word macro                     |            |          |           |                          |
++---------+------------------------------------+------------+----------+-----------+--------------------------+
 
 T1 showed what the pockets do. The FFT band gained 117,000 um2 of rows
 beside its macros, and the placer filled part of the pocket over
@@ -87,7 +100,11 @@ remaining one to seven tracks moved between the passage, the corners of
 each change of the row's height or the passage's width, and the
 routability-driven placement changed nothing. T12 kept T4's arrangement,
 which the review asked for (finding G-4), and widened the passage by one
-gcell. It met both bars and was taken to closure (run R27).
+gcell. It met both bars. U1 took the same settings with ``u_fft_d128`` on
+its taller 256-word macro, which closes the pocket under it, and met both
+bars with more room: its tightest window asked for 87%, because the pair
+delay's registers were gone and the pocket under ``u_fft_d64`` lies where
+the data turns south.
 
 Attempts T5 to T11 differ by one to seven tracks, close to the router's
 own noise, and were judged on the overflow's place as much as on its count.
@@ -98,79 +115,79 @@ patch.
 2 Densities and demand
 ======================
 
-The following table gives the standard-cell density of each level of T12
+The following table gives the standard-cell density of each level of U1
 after placement (``scripts/band_density.py``), over the free row area. The
-placer's lowest feasible density was 0.591, against the target of 0.65.
+placer's lowest feasible density was 0.601, against the target of 0.65.
 The FFT band's line counts every row above the middle row and the pocket
-over ``u_fft_d32``.
+over ``u_fft_d32``. T12 placed its FFT band at 62.0% and its lower band at
+60.4%.
 
 +--------------------+--------------------+--------------+-------------+----------+------------+
 | level              | y (um)             | free row     | cells (um2) | density  | revision F |
 |                    |                    | area (um2)   |             |          | placed     |
 +====================+====================+==============+=============+==========+============+
-| north row level    | 1,069.74 to        | 85,034       | 41,831      | 49.2%    | 25.1%      |
+| north row level    | 1,050.84 to        | 77,286       | 35,359      | 45.8%    | 25.1%      |
 |                    | 1,190.70           |              |             |          |            |
 +--------------------+--------------------+--------------+-------------+----------+------------+
-| upper band         | 730.43 to 1,069.74 | 629,844      | 379,010     | 60.2%    | 59.2%      |
+| upper band         | 730.43 to 1,050.84 | 592,637      | 364,613     | 61.5%    | 59.2%      |
 +--------------------+--------------------+--------------+-------------+----------+------------+
-| middle row level   | 593.46 to 730.43   | 107,104      | 45,153      | 42.2%    | 39.0%      |
+| middle row level   | 593.46 to 730.43   | 107,104      | 46,167      | 43.1%    | 39.0%      |
 +--------------------+--------------------+--------------+-------------+----------+------------+
-| lower band         | 155.87 to 593.46   | 809,661      | 489,293     | 60.4%    | 59.3%      |
+| lower band         | 155.87 to 593.46   | 809,661      | 496,358     | 61.3%    | 59.3%      |
 +--------------------+--------------------+--------------+-------------+----------+------------+
-| south row level    | 18.90 to 155.87    | 31,498       | 7,122       | 22.6%    | 39.3%      |
+| south row level    | 18.90 to 155.87    | 31,498       | 9,188       | 29.2%    | 39.3%      |
 +--------------------+--------------------+--------------+-------------+----------+------------+
-| core               |                    | 1,663,141    | 962,409     | 57.9%    | 57.0%      |
+| core               |                    | 1,618,187    | 951,685     | 58.8%    | 57.0%      |
 +--------------------+--------------------+--------------+-------------+----------+------------+
-| FFT band with its  | 593.46 to 1,190.70 | 714,877      | 443,526     | 62.0%    | 57.2%      |
+| FFT band with its  | 593.46 to 1,190.70 | 669,924      | 423,124     | 63.2%    | 57.2%      |
 | pockets            |                    |              |             |          |            |
 +--------------------+--------------------+--------------+-------------+----------+------------+
 
-The route demand of T12's global route by layer is given below against
+The route demand of U1's global route by layer is given below against
 revision F's (run R21, A6), as the nets crossing a gcell over the layer's
 adjusted tracks (``scripts/congestion_map.py`` on the router's guides).
 
 +----------+----------+--------------------+----------+--------------------+
 | layer    | G mean   | G gcells over 0.95 | F mean   | F gcells over 0.95 |
 +==========+==========+====================+==========+====================+
-| Metal2   | 0.52     | 6,197 of 36,171    | 0.50     | 6,082 of 36,810    |
+| Metal2   | 0.53     | 6,331 of 35,279    | 0.50     | 6,082 of 36,810    |
 +----------+----------+--------------------+----------+--------------------+
-| Metal3   | 0.49     | 2,335              | 0.48     | 2,123              |
+| Metal3   | 0.50     | 2,337              | 0.48     | 2,123              |
 +----------+----------+--------------------+----------+--------------------+
-| Metal4   | 0.26     | 60                 | 0.25     | 93                 |
+| Metal4   | 0.27     | 39                 | 0.25     | 93                 |
 +----------+----------+--------------------+----------+--------------------+
-| Metal5   | 0.20     | 7                  | 0.19     | 13                 |
+| Metal5   | 0.20     | 9                  | 0.19     | 13                 |
 +----------+----------+--------------------+----------+--------------------+
 
 The map (``runs/congestion_mem.png``: Metal2 and Metal3 above, Metal4 and
 Metal5 below, macros grey) shows the Metal2 and Metal4 demand at the three
-openings of the middle row, and the Metal3 demand in the lower band's east
+openings of the middle row and the Metal3 demand in the lower band's east
 around the wind fit's solver, where the router's tightest window lies
-(102%). The FFT band's turn east of ``u_fft_d64``, revision F's tightest
-window (110%), now stays below 100%. The router's total wire length was
-3.84 m (revision F 3.79 m).
+(87%). The FFT band's turn east of ``u_fft_d64``, revision F's tightest
+window (110%), now lies beside the pocket under that macro. The router's
+total wire length was 3.81 m (revision F 3.79 m). T12's map is not kept.
 
 3 Worst paths at placement
 ==========================
 
-The worst setup paths of T12 after placement at the slow corner are given
+The worst setup paths of U1 after placement at the slow corner are given
 below, with ideal clocks.
 
 +--------------+--------------------------------------------------------------+------------+
 | clock        | path                                                         | slack (ns) |
 +==============+==============================================================+============+
-| clk_sample   | ``u_normalize.reduce_sum`` to ``coarse_over``                | +0.70      |
+| clk_sample   | ``u_bg_ram`` read to ``u_normalize.background``              | +0.68      |
 +--------------+--------------------------------------------------------------+------------+
-| clk_sample   | ``u_fft.g_stage[4]`` gated-row pointer to the butterfly      | +0.75      |
-|              | output                                                       |            |
+| clk_sample   | ``u_windfit.u_los.u_cordic`` ``y`` to ``x``                  | +0.70      |
 +--------------+--------------------------------------------------------------+------------+
-| clk_sample   | ``u_bg_ram`` read to ``u_normalize.background``              | +0.76      |
+| clk_sample   | ``u_accum`` low capture to the low sum                       | +0.73      |
 +--------------+--------------------------------------------------------------+------------+
-| clk_fabric   | ``ahb_haddr`` to ``ahb_hrdata`` through the register read    | +1.41      |
+| clk_fabric   | ``ahb_haddr`` to ``ahb_hrdata`` through the register read    | +1.43      |
 +--------------+--------------------------------------------------------------+------------+
 
-After the tree and its repair ``clk_sample`` kept +0.75 ns and after the
-global route +0.59 ns, with hold at +0.17 ns at the fast corner. The power
-of T12's routed layout is the sign-off figure of run R27, because routing
+After the tree and its repair ``clk_sample`` kept +0.70 ns and after the
+global route +0.81 ns, with hold at +0.23 ns at the fast corner. The power
+of U1's routed layout is the sign-off figure of run R27, because routing
 costs about as long as placement here.
 
 4 Not done
@@ -178,3 +195,5 @@ costs about as long as placement here.
 
 No attempt changed the macro orientations, the order within a row or the
 router's layer shares. The overflow of T5 to T11 was not traced net by net.
+The first plan's trial started before run R25 had ended, against the order
+in which the plan puts the two.
