@@ -85,6 +85,23 @@ dpplp,spectrum_interval_excess,0
 dpplp,synth_cells,53476
 dpplp,timed_endpoints,39900
 dpplp,wire_length_um,2.85769e+06
+dppmem,bench_fft_points,256
+dppmem,bench_lost_frames,0
+dppmem,bench_spectrum_cycles,256
+dppmem,cell_area_um2,1.01908e+06
+dppmem,core_area_um2,2.19698e+06
+dppmem,die_area_um2,2.34101e+06
+dppmem,excepted_endpoints,920
+dppmem,exceptions,9
+dppmem,hold_slack_ns,0.122856
+dppmem,max_delays_ns,6.944
+dppmem,period_ns,6.944
+dppmem,power_mw,45.7739
+dppmem,setup_slack_ns,0.624663
+dppmem,spectrum_interval_excess,0
+dppmem,synth_cells,53445
+dppmem,timed_endpoints,39836
+dppmem,wire_length_um,2.7157e+06
 dppsmall,bench_fft_points,256
 dppsmall,bench_lost_frames,0
 dppsmall,bench_spectrum_cycles,256
