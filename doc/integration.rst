@@ -10,13 +10,14 @@ Porirua-DPP Integration Notes
 ========
 
 Porirua-DPP (top ``dpp``) is a flat hard block in IHP SG13G2, 2,237.76 x
-1,398.60 um (1,995.84 x 1,247.40 um in revision F), with eight SRAM macros. It runs on two asynchronous clocks.
+1,398.60 um (1,995.84 x 1,247.40 um in revision F and 1,935.36 x 1,209.60 um
+in revision G), with eight SRAM macros. It runs on two asynchronous clocks.
 ``clk_sample`` (144 MHz, or 160 MHz in revision D) carries the ADC samples,
 the scanner marks and the whole datapath, and ``clk_fabric`` (100 MHz)
 carries the AHB-Lite slave, the result stream and the interrupt. The function, the registers and the record
 formats are given in Porirua-DPP Specification and Porirua-DPP Interface.
 
-The block is delivered in six revisions. The base revision is built from
+The block is delivered in seven revisions. The base revision is built from
 its RTL by the flow. The changed revision adds the hard-target level
 ``HT_LEVEL`` (Porirua-DPP Specification, section 12) as an ECO on the routed
 base database, which keeps the outline, the pins, the power grid, the SRAM
@@ -33,7 +34,11 @@ only the files listed in section 8 differ. Revision F is the compact part:
 revision E's RTL and function, built again on every layer in a die of
 2,489,611 um2, 80% of the base's outline goal less 0.6% (the same, section
 16). Its pins keep the base's edges and their order along each edge, at
-new positions, so it needs a slot and a pin map of its own.
+new positions, so it needs a slot and a pin map of its own. Revision G is
+revision F's function with its 64- and 32-word FFT delays on the kit's
+64-word two-port macro, in a die of 2,341,011 um2, 75% of the base's outline
+goal less 0.2% (the same, section 17). It too needs its own slot and pin
+map, and its ``ID`` reads 0x4450_0807.
 
 2 Ports
 =======
@@ -71,19 +76,19 @@ and its spans follow the table.
 |       |              | ``ahb_hwdata[0]`` to ``ahb_hwdata[31]``           |                     |
 +-------+--------------+---------------------------------------------------+---------------------+
 
-Revision F's pins lie at the same pitches within its shorter edges, as
-given below for its final layout (run R22). The project's pin-order check
-holds each pin to the base's edge and order.
+The pins of revisions F and G lie at the same pitches within their shorter
+edges, as given below for their final layouts (runs R22 and R27). The
+project's pin-order check holds each pin to the base's edge and order.
 
-+-------+---------------------------+-----------------------------+
-| edge  | span in revision F (um)   | span in the base (um)       |
-+=======+===========================+=============================+
-| west  | y 875.28 to 918.96        | y 1,004.64 to 1,048.32      |
-+-------+---------------------------+-----------------------------+
-| south | x 1,883.52 to 1,943.04    | x 2,004.48 to 2,064.00      |
-+-------+---------------------------+-----------------------------+
-| east  | y 161.28 to 420.00        | y 213.36 to 472.08          |
-+-------+---------------------------+-----------------------------+
++-------+---------------------------+---------------------------+-----------------------------+
+| edge  | span in revision F (um)   | span in revision G (um)   | span in the base (um)       |
++=======+===========================+===========================+=============================+
+| west  | y 875.28 to 918.96        | y 833.28 to 876.96        | y 1,004.64 to 1,048.32      |
++-------+---------------------------+---------------------------+-----------------------------+
+| south | x 1,883.52 to 1,943.04    | x 1,854.72 to 1,914.24    | x 2,004.48 to 2,064.00      |
++-------+---------------------------+---------------------------+-----------------------------+
+| east  | y 161.28 to 420.00        | y 168.00 to 426.72        | y 213.36 to 472.08          |
++-------+---------------------------+---------------------------+-----------------------------+
 
 The west group stands in the upper band beside the window unit, between the
 north and south macro rows. The south group lies east of ``u_bg_ram``, and
@@ -247,6 +252,8 @@ are given below.
 +------------------------+----------+-----------------------------+------------------------+
 | F, compact             | R22      | 0.099% (1.19 mV)            | 46.9 mW                |
 +------------------------+----------+-----------------------------+------------------------+
+| G, small delay macros  | R27      | 0.074% (0.89 mV)            | 45.8 mW                |
++------------------------+----------+-----------------------------+------------------------+
 
 The workload loads the window and background tables with the sample side
 stopped for its first 65.6 us, and streams for the remaining 80.9 us.
@@ -255,8 +262,9 @@ figure depends on that share. Over the streaming part alone, revision C
 takes 115.9 mW and revision E 98.1 mW, of which the SRAM macros take
 47.1 mW in both (run R18). The chip's budget for a scanning lidar should use
 the streaming figure, and revision E's drop at that power scales from the
-figure above. Revision F has revision E's RTL and gates, and its streaming
-power was not measured apart.
+figure above. Revisions F and G take 98.0 mW and 94.4 mW over the streaming
+part, of which the macros take 47.1 mW and 43.5 mW (run R27). Revision G's
+two 64-word macros save 3.6 mW while streaming and 1.0 mW on the workload.
 
 4 Clocks
 ========
@@ -439,67 +447,69 @@ therefore be loaded again after a scan test, before the block is started.
 7 Revisions
 ===========
 
-The six revisions have the same ports and register map. The changed
+The seven revisions have the same ports and register map. The changed
 revision adds the hard-target rule of the classifier and the field that
 sets it, revision C makes three corrections in metal on the changed
 revision, revision D builds revision C's function again at 160 MHz, and
-revision E builds it again at 144 MHz with less power, and revision F
-builds revision E again in a smaller die. They are listed below.
+revision E builds it again at 144 MHz with less power, revision F
+builds revision E again in a smaller die, and revision G builds revision F
+again with two of its FFT delays on smaller macros in a smaller die still.
+They are listed below.
 
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| item                           | base revision    | changed revision   | revision C         | revision D         | revision E         | revision F         |
-+================================+==================+====================+====================+====================+====================+====================+
-| ``ID`` at N = 256              | 0x4450_0801      | 0x4450_0801        | 0x4450_0803        | 0x4450_0804        | 0x4450_0805        | 0x4450_0806        |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| ``clk_sample``                 | 6.944 ns         | 6.944 ns           | 6.944 ns           | 6.25 ns            | 6.944 ns           | 6.944 ns           |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| ``CLASSIFY`` bits 15:8         | read 0, writes   | ``HT_LEVEL``,      | as the changed     | as the changed     | as the changed     | as the changed     |
-| (``HT_LEVEL``)                 | ignored          | read-write, reset  | revision           | revision           | revision           | revision           |
-|                                |                  | 0                  |                    |                    |                    |                    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| narrow run (width below        | always rejected  | rejected only when | as the changed     | as the changed     | as the changed     | as the changed     |
-| ``MIN_WIDTH``)                 |                  | its peak byte      | revision           | revision           | revision           | revision           |
-|                                |                  | reaches            |                    |                    |                    |                    |
-|                                |                  | ``HT_LEVEL``       |                    |                    |                    |                    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| configuration word             | 120 bits         | 128 bits,          | as the changed     | as the changed     | as the changed     | as the changed     |
-|                                |                  | ``HT_LEVEL`` in    | revision           | revision           | revision           | revision           |
-|                                |                  | 127:120            |                    |                    |                    |                    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| ``u_bg_ram`` in scan shift     | enabled by its   | enabled by its     | held disabled      | held disabled      | held disabled      | held disabled      |
-|                                | logic            | logic              |                    |                    |                    |                    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| ``u_win_ram`` in scan shift    | enabled by its   | enabled by its     | enabled by its     | held disabled      | held disabled      | held disabled      |
-|                                | logic            | logic              | logic              |                    |                    |                    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| ``scan_en`` in the shift       | held at 1        | held at 1          | held at 1          | timed, 0 to 10 ns  | timed, 0 to 10 ns  | timed, 0 to 10 ns  |
-| constraints                    |                  |                    |                    |                    |                    |                    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| timed shift                    | ``clk_fabric``   | ``clk_fabric`` 20  | clocks in phase    | clocks in phase    | clocks in phase    | clocks in phase    |
-|                                | 20 ns late       | ns late            |                    |                    |                    |                    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| cells against the base         |                  | 195 added          | 195 added, 3 more  | built again on     | built again on     | built again on     |
-|                                |                  |                    | spares wired, same | every layer, 1,008 | every layer, 47    | every layer in a   |
-|                                |                  |                    | places             | spare cells        | clock gates added, | smaller die, 47    |
-|                                |                  |                    |                    |                    | 1,032 spare cells  | clock gates added, |
-|                                |                  |                    |                    |                    |                    | 744 spare cells    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| sign-off configuration         | ``dpp-base``     | ``dpp-eco``        | ``dpp-metal``      | ``dpp160``         | ``dpplp``          | ``dppsmall``       |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| power on the workload, typical | 73.8 mW          | 73.9 mW            | 73.9 mW            | 81.7 mW            | 47.0 mW            | 46.9 mW            |
-| corner                         |                  |                    |                    |                    |                    |                    |
-+--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| item                           | base revision    | changed revision   | revision C         | revision D         | revision E         | revision F         | revision G         |
++================================+==================+====================+====================+====================+====================+====================+====================+
+| ``ID`` at N = 256              | 0x4450_0801      | 0x4450_0801        | 0x4450_0803        | 0x4450_0804        | 0x4450_0805        | 0x4450_0806        | 0x4450_0807        |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| ``clk_sample``                 | 6.944 ns         | 6.944 ns           | 6.944 ns           | 6.25 ns            | 6.944 ns           | 6.944 ns           | 6.944 ns           |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| ``CLASSIFY`` bits 15:8         | read 0, writes   | ``HT_LEVEL``,      | as the changed     | as the changed     | as the changed     | as the changed     | as the changed     |
+| (``HT_LEVEL``)                 | ignored          | read-write, reset  | revision           | revision           | revision           | revision           | revision           |
+|                                |                  | 0                  |                    |                    |                    |                    |                    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| narrow run (width below        | always rejected  | rejected only when | as the changed     | as the changed     | as the changed     | as the changed     | as the changed     |
+| ``MIN_WIDTH``)                 |                  | its peak byte      | revision           | revision           | revision           | revision           | revision           |
+|                                |                  | reaches            |                    |                    |                    |                    |                    |
+|                                |                  | ``HT_LEVEL``       |                    |                    |                    |                    |                    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| configuration word             | 120 bits         | 128 bits,          | as the changed     | as the changed     | as the changed     | as the changed     | as the changed     |
+|                                |                  | ``HT_LEVEL`` in    | revision           | revision           | revision           | revision           | revision           |
+|                                |                  | 127:120            |                    |                    |                    |                    |                    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| ``u_bg_ram`` in scan shift     | enabled by its   | enabled by its     | held disabled      | held disabled      | held disabled      | held disabled      | held disabled      |
+|                                | logic            | logic              |                    |                    |                    |                    |                    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| ``u_win_ram`` in scan shift    | enabled by its   | enabled by its     | enabled by its     | held disabled      | held disabled      | held disabled      | held disabled      |
+|                                | logic            | logic              | logic              |                    |                    |                    |                    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| ``scan_en`` in the shift       | held at 1        | held at 1          | held at 1          | timed, 0 to 10 ns  | timed, 0 to 10 ns  | timed, 0 to 10 ns  | timed, 0 to 10 ns  |
+| constraints                    |                  |                    |                    |                    |                    |                    |                    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| timed shift                    | ``clk_fabric``   | ``clk_fabric`` 20  | clocks in phase    | clocks in phase    | clocks in phase    | clocks in phase    | clocks in phase    |
+|                                | 20 ns late       | ns late            |                    |                    |                    |                    |                    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| cells against the base         |                  | 195 added          | 195 added, 3 more  | built again on     | built again on     | built again on     | built again on     |
+|                                |                  |                    | spares wired, same | every layer, 1,008 | every layer, 47    | every layer in a   | every layer in a   |
+|                                |                  |                    | places             | spare cells        | clock gates added, | smaller die, 47    | smaller die, 47    |
+|                                |                  |                    |                    |                    | 1,032 spare cells  | clock gates added, | clock gates added, |
+|                                |                  |                    |                    |                    |                    | 744 spare cells    | 720 spare cells    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| sign-off configuration         | ``dpp-base``     | ``dpp-eco``        | ``dpp-metal``      | ``dpp160``         | ``dpplp``          | ``dppsmall``       | ``dppmem``         |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
+| power on the workload, typical | 73.8 mW          | 73.9 mW            | 73.9 mW            | 81.7 mW            | 47.0 mW            | 46.9 mW            | 45.8 mW            |
+| corner                         |                  |                    |                    |                    |                    |                    |                    |
++--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
 
 Bits 7:0 of ``ID`` hold a revision code (Porirua-DPP Interface, section 3).
-Revision F reads 0x06, revision E 0x05, revision D 0x04 and revision C 0x03, and the base
+Revision G reads 0x07, revision F 0x06, revision E 0x05, revision D 0x04 and revision C 0x03, and the base
 and changed revisions both read 0x01. Software tells the 160 MHz part by
 this code, and sets ``VEL_SCALE`` for its 625 kHz bins (Porirua-DPP
 Specification, section 14.1). Revision E has revision D's function at
-144 MHz, cycle for cycle, and revision F has revision E's, so software
-needs no change for either.
+144 MHz, cycle for cycle, and revisions F and G have revision E's, so
+software needs no change for any of them.
 With ``HT_LEVEL`` at its reset value of 0 the changed revision behaves as
 the base revision, so software that never writes the field sees the base
-rule in all six. Software that finds code 0x01 tells the base and changed
+rule in all seven. Software that finds code 0x01 tells the base and changed
 revisions apart by writing a nonzero level to ``CLASSIFY`` while the block is
 stopped (``CTRL.run`` 0 and ``STATUS.stopped`` 1) and reading it back. Bits
 15:8 return the level in the changed revision and 0 in the base revision.
@@ -574,6 +584,14 @@ gate type. Of the spare flops, 49 are clocked on ``clk_sample`` and 13 on
 ``clk_fabric``, each on a leaf that no clock gate drives. The smaller core
 needs fewer groups for the same reach, and the names follow revision D's.
 
+7.5 Spare cells of revision G
+-----------------------------
+
+Revision G places 60 spare groups by the same rule on its own rows (run
+R27). The 720 spare cells are 1.13% of the standard cells, and every placed
+cell lies within 189.4 um of a free spare flop and of a free spare of each
+gate type. The names follow revision D's.
+
 8 Hand-off views
 ================
 
@@ -587,10 +605,11 @@ the sources with ``make eco-src`` followed by
 ``build/lp-src`` with ``VARIANT=lp CONFIG=signoff/dpplp.toml``, and revision F
 in ``build/small-src`` with ``VARIANT=small CONFIG=signoff/dppsmall.toml``,
 after ``make metal-src``, ``make d160-src``, ``make lp-src`` and ``make
-small-src``. ``make signoff`` builds all six revisions to GDS and views and
-signs them off. The files of each revision are listed below, with
-``<revision>`` standing for ``base``, ``eco``, ``metal``, ``d160``, ``lp`` or
-``small``. Revision F's abstract gives its own outline and pins.
+small-src`` and ``build/mem-src``. ``make signoff`` builds all seven revisions to GDS and
+views and signs them off. The files of each revision are listed below, with
+``<revision>`` standing for ``base``, ``eco``, ``metal``, ``d160``, ``lp``,
+``small`` or ``mem``. The abstracts of revisions F and G give their own
+outlines and pins.
 
 +---------------------------------------------+----------------------------------------------------------+
 | file                                        | content                                                  |
@@ -712,8 +731,9 @@ models, every figure at the top is within 0.1 ps of the block's.
 | F          | 4.604    | 5.652    | 5.510    | 6.160    | 6.000    | 6.426    |
 +------------+----------+----------+----------+----------+----------+----------+
 
-Every revision passes the check at every corner, and both broken copies fail
-for their own reason.
+Revision G's models were written with the change from the start. Every
+revision passes the check at every corner, and both broken copies fail for
+their own reason (run R27 for revision G, run R28 for all seven).
 
 9 Known weaknesses
 ==================
@@ -855,6 +875,21 @@ The weaknesses below are known from the run records and are left open.
 | routing with 2 and 590 tracks over the    | released. Only revision F's flow stops before detailed     |
 | global router's adjusted capacity.        | routing when any overflow remains.                         |
 +-------------------------------------------+------------------------------------------------------------+
-| Revision F's power over the streaming     | Its RTL and gates are revision E's, and its workload       |
-| window alone was not measured.            | figure lies within 0.15 mW of revision E's (run R22).      |
+| The kit's single-port macros in the block | Their bit-line driver cell has a Metal1 pin shape whose    |
+| since the base (``u_win_ram``,            | corners lie off the 5 nm grid, 256 and 768 markers of the  |
+| ``u_bg_ram``) break the kit's off-grid    | kit's DRC deck run on each macro alone (run R25). The      |
+| rule, in every revision.                  | block's sign-off reads the kit's macros as black boxes and |
+|                                           | does not see them. A chip-level deck that looks inside the |
+|                                           | macros will report them.                                   |
++-------------------------------------------+------------------------------------------------------------+
+| The kit's LVS deck gives no verdict on    | Every leaf cell matches but one driver, and a whole macro  |
+| any of the kit's SRAM macros alone, the   | either mismatches on subcircuits that the layout has no    |
+| two-port 64-word macro of revision G      | cell for or does not end its comparison (run R25). The     |
+| included (``tb/pending``, row             | block's sign-off takes the kit's macros as right and       |
+| ``macro-decks-lvs``).                     | compares their pins only.                                  |
++-------------------------------------------+------------------------------------------------------------+
+| Revision G's FFT band with its pockets    | Its global route's tightest window asks for 87% (run R26), |
+| places at 63.2%, the densest band of any  | and detailed routing was clean after six passes (run R27). |
+| revision.                                 | A later change that adds logic there has less room than in |
+|                                           | revision F.                                                |
 +-------------------------------------------+------------------------------------------------------------+
