@@ -381,30 +381,31 @@ for the whole shift, as the shift constraints assume. An AND gate with
 ``scan_en`` stands at each end of every chain, so ``scan_out`` reads 0 and
 ``scan_in`` is ignored while ``scan_en`` is 0.
 
-The chain lengths of the six revisions are given below, from the stitch
-logs of runs R6, R13, R18 and R22 and the change logs of runs R7 and R9.
+The chain lengths of the seven revisions are given below, from the stitch
+logs of runs R6, R13, R18, R22 and R27 and the change logs of runs R7 and
+R9.
 
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| chain | clock          | base, run R6 | changed, run R7 | revision C, run R9 | revision D, run R13 | revision E, run R18 | revision F, run R22 |
-+=======+================+==============+=================+====================+=====================+=====================+=====================+
-| 0     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 998                 | 998                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| 1     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| 2     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 999                 | 999                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| 3     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| 4     | ``clk_sample`` | 989          | 993             | 993                | 993                 | 999                 | 999                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| 5     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 998                 | 998                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| 6     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 999                 | 999                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| 7     | ``clk_fabric`` | 552          | 568             | 568                | 568                 | 568                 | 568                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
-| total |                | 7,475        | 7,523           | 7,523              | 7,523               | 7,557               | 7,557               |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| chain | clock          | base, run R6 | changed, run R7 | revision C, run R9 | revision D, run R13 | revision E, run R18 | revision F, run R22 | revision G, run R27 |
++=======+================+==============+=================+====================+=====================+=====================+=====================+=====================+
+| 0     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 998                 | 998                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| 1     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| 2     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 999                 | 999                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| 3     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 | 998                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| 4     | ``clk_sample`` | 989          | 993             | 993                | 993                 | 999                 | 999                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| 5     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 998                 | 998                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| 6     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 999                 | 999                 | 998                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| 7     | ``clk_fabric`` | 552          | 568             | 568                | 568                 | 568                 | 568                 | 568                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
+| total |                | 7,475        | 7,523           | 7,523              | 7,523               | 7,557               | 7,557               | 7,549               |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
 
 The ECO places each new flop in the shortest chain of its clock, ahead of a
 nearby scan flop, and revision C moves one spare flop to another link of
