@@ -160,7 +160,8 @@ with the block in place.
 
 Run R8 ran those rules on the block alone, on the final GDS of the base and
 changed revisions (``make density``), run R14 on those of revisions C and
-D, run R19 on that of revision E, and run R23 on that of revision F.
+D, run R19 on that of revision E, run R23 on that of revision F, and run
+R27 on that of revision G, whose final DEF run R28 rebuilt unchanged.
 Every marker is of a minimum density, which fill can raise, and no
 rule of maximum density or of any other kind failed. The chip's fill over
 the block must therefore meet the rules below. The block's own densities
@@ -189,36 +190,38 @@ the table.
 |                    | least 25%                                |                |                             |
 +--------------------+------------------------------------------+----------------+-----------------------------+
 
-The densities of the six revisions are compared below. Revision C
+The densities of the seven revisions are compared below. Revision C
 differs from the changed revision in 14 nets, and revisions D and E were
 built again in the same outline, so their figures differ from the base by
 less than one point. Revision F holds revision E's layout in 80% of the
 area, so every figure rises, and its Activ lies 0.1 point under the global
-minimum.
+minimum. Revision G holds nearly the same cells in 75% of the area, less of
+it under macros, and its Activ meets the global minimum with 0.01 point to
+spare.
 
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| figure             | base, R8       | changed, R8    | C, R14         | D, R14         | E, R19         | F, R23         |
-+====================+================+================+================+================+================+================+
-| Activ, global      | 33.3%          | 33.3%          | 33.3%          | 33.4%          | 33.5%          | 34.9%          |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| Metal1, global     | 25.7%          | 25.7%          | 25.7%          | 25.9%          | 26.1%          | 29.8%          |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| Metal2 to Metal5,  | 12.8%, 15.5%,  | 12.8%, 15.6%,  | 12.8%, 15.6%,  | 12.7%, 15.3%,  | 12.9%, 15.7%,  | 16.2%, 19.8%,  |
-| global             | 12.3%, 10.6%   | 12.4%, 10.8%   | 12.4%, 10.8%   | 12.5%, 10.9%   | 12.9%, 11.1%   | 15.9%, 12.8%   |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| TopMetal1, global  | 5.6%           | 5.6%           | 5.6%           | 5.6%           | 5.6%           | 5.5%           |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| Metal1 windows     | 4, lowest      | 4, lowest      | 4, lowest      | 4, lowest      | 4, lowest      | none of 12     |
-| under 25%          | 22.0%          | 22.0%          | 22.0%          | 21.9%          | 21.8%          |                |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| Metal2 to Metal5,  | 6.0%, 7.4%,    | 6.0%, 7.5%,    | 6.0%, 7.5%,    | 5.8%, 6.7%,    | 6.0%, 7.5%,    | 14.8%, 17.8%,  |
-| lowest window      | 4.0%, 3.2%     | 4.0%, 3.3%     | 4.0%, 3.3%     | 4.1%, 3.6%     | 5.1%, 3.8%     | 13.6%, 10.3%   |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+
++--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
+| figure             | base, R8       | changed, R8    | C, R14         | D, R14         | E, R19         | F, R23         | G, R27         |
++====================+================+================+================+================+================+================+================+
+| Activ, global      | 33.3%          | 33.3%          | 33.3%          | 33.4%          | 33.5%          | 34.9%          | 35.0%          |
++--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
+| Metal1, global     | 25.7%          | 25.7%          | 25.7%          | 25.9%          | 26.1%          | 29.8%          | 30.0%          |
++--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
+| Metal2 to Metal5,  | 12.8%, 15.5%,  | 12.8%, 15.6%,  | 12.8%, 15.6%,  | 12.7%, 15.3%,  | 12.9%, 15.7%,  | 16.2%, 19.8%,  | 15.4%, 18.8%,  |
+| global             | 12.3%, 10.6%   | 12.4%, 10.8%   | 12.4%, 10.8%   | 12.5%, 10.9%   | 12.9%, 11.1%   | 15.9%, 12.8%   | 15.4%, 12.9%   |
++--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
+| TopMetal1, global  | 5.6%           | 5.6%           | 5.6%           | 5.6%           | 5.6%           | 5.5%           | 5.6%           |
++--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
+| Metal1 windows     | 4, lowest      | 4, lowest      | 4, lowest      | 4, lowest      | 4, lowest      | none of 12     | none of 12     |
+| under 25%          | 22.0%          | 22.0%          | 22.0%          | 21.9%          | 21.8%          |                |                |
++--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
+| Metal2 to Metal5,  | 6.0%, 7.4%,    | 6.0%, 7.5%,    | 6.0%, 7.5%,    | 5.8%, 6.7%,    | 6.0%, 7.5%,    | 14.8%, 17.8%,  | 12.7%, 15.7%,  |
+| lowest window      | 4.0%, 3.2%     | 4.0%, 3.3%     | 4.0%, 3.3%     | 4.1%, 3.6%     | 5.1%, 3.8%     | 13.6%, 10.3%   | 12.3%, 10.4%   |
++--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
 
 The windows step by 400 um from the die's lower left corner, the last of
 each row and column ending at the die's edge, so the base's die holds 15
-of them and revision F's 12. GatPoly (23.1% in the base and 19.9% in
-revision F, at least 15%) meets its rule. TopMetal2 is empty because it
+of them and revisions F and G 12. GatPoly (23.1% in the base, 19.9% in
+revision F and 19.7% in revision G, at least 15%) meets its rule. TopMetal2 is empty because it
 is left to the chip's grid (section 3.1). The Activ figure is global over
 the chip, and Activ fill cannot enter the standard-cell rows, so the chip
 must reach it with fill outside the block or in the channels beside the
