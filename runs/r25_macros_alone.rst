@@ -219,11 +219,11 @@ given below.
 |                                  | GDS                      | unmatched (2,182 s)                           |
 +----------------------------------+--------------------------+-----------------------------------------------+
 | RM_IHPSG13_2P_64x32_c2           | flat                     | extraction ended in 67 s, comparison had not  |
-|                                  |                          | ended after 57 min and more                   |
+|                                  |                          | ended after 2 h 53 min and was stopped        |
 +----------------------------------+--------------------------+-----------------------------------------------+
 | RM_IHPSG13_1P_64x64_c2_bm_bist   | deep                     | as the two-port macro                         |
 +----------------------------------+--------------------------+-----------------------------------------------+
-| RM_IHPSG13_1P_64x64_c2_bm_bist   | flat                     | as the two-port macro                         |
+| RM_IHPSG13_1P_64x64_c2_bm_bist   | flat                     | comparison stopped unfinished after 65 min    |
 +----------------------------------+--------------------------+-----------------------------------------------+
 | RM_IHPSG13_1P_256x16_c2_bm_bist  | deep                     | every leaf cell matches, the top comparison   |
 |                                  |                          | had not ended after 15 min and was stopped    |

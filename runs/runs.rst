@@ -44,6 +44,7 @@ R24  6db57f3  release 1.4    +0.210      +0.560      0.000   +0.108  0         0
 R25  0fa1ac4  macros alone   --          --          --      --      --        --   --         --      ``r25_macros_alone.rst``
 R26  dd728d8  G placement    +0.68       +1.43       0.000   --      0         --   1,502,225  58,510  ``r26_trial_mem.rst``
 R27  dd728d8  G sign-off     +0.625      +1.348      0.000   +0.123  0         0    1,569,639  63,705  ``r27_revision_g.rst``
+R28  d99cd4a  release 1.5    +0.210      +0.560      0.000   +0.108  0         0    --         --      ``r28_release.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
@@ -75,4 +76,5 @@ on the release commit. R25 ran the kit's decks on the SRAM macros alone
 and has no layout of the block. R26 and R27 are revision G in its smaller
 die. R26's row is its attempt U1 at placement, with the overflow of its
 global route, and the record lists the first plan's attempts T1 to T12. The
-area of R26 and R27 includes revision G's macros (550,539 um2).
+area of R26 and R27 includes revision G's macros (550,539 um2). R28 gives
+the worst of its seven revisions.
