@@ -187,7 +187,7 @@ MACRO_DECKS_DIR   := $(BUILD)/macro_decks
 MACRO_DECKS_FAULT := $(BUILD)/macro_decks_fault
 MACRO_DECKS_NEW   := RM_IHPSG13_2P_64x32_c2 RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_DECKS_REF   := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
-                     RM_IHPSG13_1P_256x48_c2_bm_bist
+                     RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 MACRO_DECKS_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 MACRO_SRAM_GDS    := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 

@@ -67,6 +67,8 @@ RM_IHPSG13_2P_64x32_c2           903    3        251 s     do not match  4 circu
 RM_IHPSG13_1P_64x64_c2_bm_bist   903    1027     194 s     do not match  3 circuits   38 s
 RM_IHPSG13_2P_256x32_c2_bm_bist  903    3        445 s     do not match  4 circuits   66 s
 (reference)
+RM_IHPSG13_2P_256x16_c2_bm_bist  903    3        322 s     do not match  4 circuits   41 s
+(``u_acc_hi``, release 1.6)
 ===============================  =====  =======  ========  ============  ===========  ========
 
 The summaries of the two new macros read as follows. Places are in um in
@@ -104,6 +106,27 @@ the macro's own coordinates.
 
 The reference gave the same three density markers and the same four
 circuits as RM_IHPSG13_2P_64x32_c2.
+
+The two-port 256x16 macro of ``u_acc_hi``, in use since the base, was run
+for release 1.6 with ``make macro-decks`` at one DRC part. Its summary reads
+as follows. It has no marker but the three global density rules, and the
+same four circuits as the other two-port macros are not matched.
+
+.. code-block:: text
+
+   macro         RM_IHPSG13_2P_256x16_c2_bm_bist
+   drc parts     4 of 4 finished
+   drc rules     903 run, 3 with markers, 3 markers
+     marker      M5.j                          1  at (209.975, 68.373)
+     marker      TM1.c                         1  at (209.975, 68.373)
+     marker      TM2.c                         1  at (209.975, 68.373)
+   lvs verdict   netlists do not match
+   lvs circuits  4 not matched
+     circuit     RM_IHPSG13_2P_256x16_c2_bm_bist          Skipped
+     circuit     RSC_IHPSG13_CDLYX1_DUMMY                 NoMatch 2 devices, 4 nets, 4 pins
+     circuit     RSC_IHPSG13_DFPQD_MSAFFX2P               NoMatch 4 devices, 4 nets, 1 pins
+     circuit     RSC_IHPSG13_WLDRVX8                      NoMatch 2 devices, 4 nets, 2 pins
+   FAIL  RM_IHPSG13_2P_256x16_c2_bm_bist alone: drc and lvs
 
 2.1 DRC markers
 ---------------
@@ -254,6 +277,9 @@ TopMetal1 meets them alone. The verdicts are given below.
 +----------------------------------+----------------------------------+----------------------------------+--------------------------+
 | RM_IHPSG13_2P_256x32_c2_bm_bist  | as the 64-word two-port macro    | no verdict                       | five macros, as in A to F|
 +----------------------------------+----------------------------------+----------------------------------+--------------------------+
+| RM_IHPSG13_2P_256x16_c2_bm_bist  | as the 64-word two-port macro    | no verdict (deep mode as the     | ``u_acc_hi``, as in A to |
+|                                  |                                  | 256x32 macro)                    | G                        |
++----------------------------------+----------------------------------+----------------------------------+--------------------------+
 | RM_IHPSG13_1P_256x16_c2_bm_bist  | 256 off-grid corners of the same | leaf cells match but one, named  | ``u_win_ram``, as in A   |
 |                                  | pin shape, density               | apart, top not ended             | to F                     |
 +----------------------------------+----------------------------------+----------------------------------+--------------------------+
@@ -282,7 +308,8 @@ does not see them. This is listed in the integration notes, section 9.
 =============
 
 Whether the driver cells' mismatch hides a real fault is open, because no
-run compared a whole macro. The two-port 256x16 macro was not run. The
+run compared a whole macro. The two-port 256x16 macro was run for release
+1.6 (section 2) and gives the other two-port macros' results. The
 macros were checked alone, not in a floorplan, so rules between a macro
 and its neighbours and the density over the block are not covered. The
 LEF, Liberty and Verilog views were not compared with the GDS.
