@@ -505,3 +505,67 @@ RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 record-variant: $(SYNTH_NETLIST) $(FINAL)/$(TOP).gds views
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --record --only $(RECORD_CHECKS) \
 		--out $(BUILD)/signoff/record-$(VARIANT)
+
+# ---------------------------------------------------------------------------
+# Detailed routing passes by region
+# ---------------------------------------------------------------------------
+
+# Detailed routing again from the global route, in a folder of its own, with
+# each pass's markers placed in the floorplan. The router writes no report of
+# its first pass, so pass 0 is counted from the logs alone.
+ROUTE_PASSES     := $(FLOW_BUILD)/route_passes
+ROUTE_PASSES_DB  := $(LAYOUT)/9_1_global_route.odb
+ROUTE_PASSES_LOG := $(LOGS)/9_2_route.log
+
+.PHONY: route-passes route-passes-fault
+
+# The stage's layout, log and report folders all point at its own folder,
+# so that no file of the layout folder changes
+route-passes: LAYOUT  := $(ROUTE_PASSES)
+route-passes: LOGS    := $(ROUTE_PASSES)
+route-passes: REPORTS := $(ROUTE_PASSES)
+route-passes:
+	@test -f $(ROUTE_PASSES_DB) || { echo "route-passes: $(ROUTE_PASSES_DB) is missing"; exit 1; }
+	@rm -rf $(ROUTE_PASSES)
+	$(call stage,route_passes,$(ROUTE_PASSES_DB),route_passes.tcl)
+	$(PYTHON) scripts/route_passes.py --reports $(ROUTE_PASSES)/route_passes.drc.rpt --first-pass 1 \
+		--log $(ROUTE_PASSES)/route_passes.log $(if $(wildcard $(ROUTE_PASSES_LOG)),--log $(ROUTE_PASSES_LOG)) \
+		--def $(basename $(ROUTE_PASSES_DB)).def --lef $(SRAM_LEFS) --out $(ROUTE_PASSES)/passes.txt
+
+route-passes-fault:
+	$(PYTHON) tests/route_passes/check_route_passes.py
+
+# ---------------------------------------------------------------------------
+# Hop slack
+# ---------------------------------------------------------------------------
+
+# Slack and length of the data path's hops between units and FFT stages, on
+# the global route or on another stage's database
+HOP_DB ?= $(LAYOUT)/9_1_global_route.odb
+HOPS   ?= window_to_fft    u_window.*           u_fft.stage_* \
+          fft_in_to_s1     u_fft.stage_*        u_fft.g_stage[1].* \
+          s1_to_s2         u_fft.g_stage[1].*   u_fft.g_stage[2].* \
+          s2_to_s3         u_fft.g_stage[2].*   u_fft.g_stage[3].* \
+          s3_to_s4         u_fft.g_stage[3].*   u_fft.g_stage[4].* \
+          s4_to_s5         u_fft.g_stage[4].*   u_fft.g_stage[5].* \
+          fft_to_bitrev    u_fft.*              u_bitrev.* \
+          bitrev_to_power  u_bitrev.*           u_power.* \
+          power_to_accum   u_power.*            u_accum.* \
+          accum_to_norm    u_accum.*            u_normalize.* \
+          norm_to_classify u_normalize.*        u_classify.* \
+          classify_loop    u_classify.*         u_classify.* \
+          classify_to_fit  u_classify.*         u_windfit.* \
+          fit_to_fifo      u_windfit.*          u_fabric.u_result_fifo.*
+
+.PHONY: hop-slack
+hop-slack:
+	@mkdir -p $(LOGS)
+	@IN_DB=$(HOP_DB) STAGE=hop_slack SDC=$(SDC) HOPS='$(HOPS)' $(PNR) $(FLOW_DIR)/hop_slack.tcl \
+		> $(LOGS)/hop_slack.log 2>&1 || { tail -20 $(LOGS)/hop_slack.log; exit 1; }
+	@sed -n '/^hop  /,$$p' $(LOGS)/hop_slack.log
+
+# Standard-cell density in each region of a floorplan that names them
+.PHONY: region-density
+region-density: $(PLACED).odb
+	$(PYTHON) scripts/region_density.py --def $(or $(DENSITY_DEF),$(PLACED).def) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --regions $(SQ_REGIONS)

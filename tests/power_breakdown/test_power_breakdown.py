@@ -212,9 +212,9 @@ CASES = {
 }
 
 
-def main():
+def run_cases(cases):
     passed = failed = 0
-    for name, case in CASES.items():
+    for name, case in cases.items():
         with tempfile.TemporaryDirectory() as folder:
             problem = case(pathlib.Path(folder))
         if problem:
@@ -225,6 +225,10 @@ def main():
             print(f"ok   {name}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
+
+
+def main():
+    return run_cases(CASES)
 
 
 if __name__ == "__main__":
