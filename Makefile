@@ -14,8 +14,8 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 .PHONY: all cases bench mutants coverage eco-src eco-bench metal-src metal-bench d160-src d160-bench d160-place
 .PHONY: lp-src lp-bench lp-place fft-delay fft-delay-fault fft-delay-proof gate-activity gate-activity-fault
-.PHONY: small-src small-bench small-place mem-src mem-bench mem-place
-.PHONY: early ci signoff record layouts-base-eco-metal layouts-d160-lp layouts-small layouts-mem
+.PHONY: small-src small-bench small-place mem-src mem-bench mem-place sq-src sq-bench sq-place
+.PHONY: early ci signoff record layouts-base-eco-metal layouts-d160-lp layouts-small layouts-mem layouts-sq
 .PHONY: drc-full density clean help
 .PHONY: power-test spare-plan-test build-lock-test build-lock-hold
 
@@ -39,15 +39,16 @@ help:
 	@echo "lp-src, lp-bench, lp-place   the same for revision E, the low-power part"
 	@echo "small-src, small-bench, small-place   the same for revision F, the compact part"
 	@echo "mem-src, mem-bench, mem-place   the same for revision G, on smaller delay macros"
+	@echo "sq-src, sq-bench, sq-place      the same for revision H, the square part"
 	@echo "synth floorplan macros pins pdn scan place   flow stages"
 	@echo "check     hold the placed design to the floorplan and scan targets"
 	@echo "early     early sign-off on the placed design"
 	@echo "ci        what continuous integration runs"
-	@echo "signoff   the seven revisions to GDS and views, their whole sign-off and own checks"
+	@echo "signoff   the eight revisions to GDS and views, their whole sign-off and own checks"
 	@echo "drc-full  the whole DRC deck, extra rules included, on each revision's GDS"
 	@echo "density   the kit's density rules on each revision's GDS"
 	@echo "stream-lp, stream-small, stream-mem   power over the workload's streaming window"
-	@echo "record    renew the recorded sign-off figures of the seven revisions"
+	@echo "record    renew the recorded sign-off figures of the eight revisions"
 
 # ---------------------------------------------------------------------------
 # Verification
@@ -351,6 +352,26 @@ mem-bench: mem-src
 mem-place: mem-src
 	$(MAKE) -C $(MEM_SRC) place check floorplan-faults placed-checks equiv early VARIANT=mem CONFIG=$(MEM_CONFIG)
 
+# Revision H: revision G's function in a square die for a second chip, with
+# its pins on the south and east edges
+SQ_PATCH  := eco/dpp_sq.patch
+SQ_SRC    := $(BUILD)/sq-src
+SQ_STAMP  := $(BUILD)/sq-src.done
+SQ_CONFIG := signoff/dppsq.toml
+
+$(SQ_STAMP): $(ECO_SUM)
+	$(call patched_copy,$(SQ_SRC),$(ECO_PATCH) $(METAL_PATCH) $(D160_PATCH) $(LP_PATCH) $(SMALL_PATCH) $(MEM_PATCH) \
+		$(SQ_PATCH))
+
+sq-src: $(SQ_STAMP)
+
+sq-bench: sq-src
+	cd $(SQ_SRC) && $(SIGNOFF) run $(SQ_CONFIG) --only design,bench,coverage,mutants \
+		--out $(abspath $(BUILD))/signoff/sq-bench
+
+sq-place: sq-src
+	$(MAKE) -C $(SQ_SRC) place check floorplan-faults placed-checks equiv early VARIANT=sq CONFIG=$(SQ_CONFIG)
+
 # ---------------------------------------------------------------------------
 # Implementation
 # ---------------------------------------------------------------------------
@@ -382,24 +403,25 @@ ci:
 	$(MAKE) -C $(LP_SRC) fft-delay
 	$(MAKE) fft-delay-proof
 	$(MAKE) -C $(LP_SRC) gate-activity
-	$(MAKE) lp-place
 	$(MAKE) mem-bench
 	$(MAKE) mem-place
+	$(MAKE) sq-bench
+	$(MAKE) sq-place
 
 # ---------------------------------------------------------------------------
-# Sign-off of the seven revisions
+# Sign-off of the eight revisions
 # ---------------------------------------------------------------------------
 
 # Layouts first, in four chains side by side: the functional change is an
 # ECO on the routed base and revision C a metal-only change of it, while
-# revisions D to G are built anew. The patched copies are made before,
+# revisions D to H are built anew. The patched copies are made before,
 # because they share one checksum file. Sign-off runs then come one at a
 # time, each revision's own checks beside the next one's sign-off, in the
 # folder of its sources.
 signoff:
 	@status=0; \
-	$(MAKE) eco-src metal-src d160-src lp-src small-src mem-src || status=1; \
-	$(MAKE) -j 4 layouts-base-eco-metal layouts-d160-lp layouts-small layouts-mem || status=1; \
+	$(MAKE) eco-src metal-src d160-src lp-src small-src mem-src sq-src || status=1; \
+	$(MAKE) -j 4 layouts-base-eco-metal layouts-d160-lp layouts-small-sq layouts-mem || status=1; \
 	checks=""; mkdir -p $(BUILD)/signoff; \
 	for revision in $(REVISIONS); do \
 		$(MAKE) signoff-run-$$revision || status=1; \
@@ -422,8 +444,9 @@ layouts-d160-lp:
 	$(MAKE) -C $(D160_SRC) layout-variant VARIANT=d160 CONFIG=$(D160_CONFIG)
 	$(MAKE) -C $(LP_SRC) layout-variant VARIANT=lp CONFIG=$(LP_CONFIG)
 
-layouts-small:
+layouts-small-sq:
 	$(MAKE) -C $(SMALL_SRC) layout-variant VARIANT=small CONFIG=$(SMALL_CONFIG)
+	$(MAKE) -C $(SQ_SRC) layout-variant VARIANT=sq CONFIG=$(SQ_CONFIG)
 
 layouts-mem:
 	$(MAKE) -C $(MEM_SRC) layout-variant VARIANT=mem CONFIG=$(MEM_CONFIG)
@@ -435,7 +458,7 @@ own-checks-%:
 	@if $(MAKE) -C $(call revision_dir,$*) own-checks VARIANT=$* CONFIG=$(call revision_config,$*); then \
 		echo "own checks of $*: PASS"; else echo "own checks of $*: FAIL"; exit 1; fi
 
-# Renews runs/signoff.csv for the seven revisions, the later ones' rows
+# Renews runs/signoff.csv for the eight revisions, the later ones' rows
 # coming back from their copies
 record:
 	$(MAKE) record-variant VARIANT=base
@@ -457,6 +480,9 @@ record:
 	$(MAKE) mem-src
 	$(MAKE) -C $(MEM_SRC) record-variant VARIANT=mem CONFIG=$(MEM_CONFIG)
 	cp $(MEM_SRC)/runs/signoff.csv runs/signoff.csv
+	$(MAKE) sq-src
+	$(MAKE) -C $(SQ_SRC) record-variant VARIANT=sq CONFIG=$(SQ_CONFIG)
+	cp $(SQ_SRC)/runs/signoff.csv runs/signoff.csv
 
 # The folder that holds a revision's sources
 revision_dir = $(if $(filter base,$(1)),.,$(BUILD)/$(1)-src)
@@ -464,9 +490,9 @@ revision_dir = $(if $(filter base,$(1)),.,$(BUILD)/$(1)-src)
 # The kit's whole DRC deck, extra rules included, on each final GDS. A
 # release of over 10,000 cells leaves the extra rules out, so every release
 # runs this too. Four runs side by side take about an hour each.
-REVISIONS := base eco metal d160 lp small mem
+REVISIONS := base eco metal d160 lp small mem sq
 
-revision_config = $(if $(filter d160,$(1)),$(D160_CONFIG),$(if $(filter lp,$(1)),$(LP_CONFIG),$(if $(filter small,$(1)),$(SMALL_CONFIG),$(if $(filter mem,$(1)),$(MEM_CONFIG),$(CONFIG)))))
+revision_config = $(if $(filter d160,$(1)),$(D160_CONFIG),$(if $(filter lp,$(1)),$(LP_CONFIG),$(if $(filter small,$(1)),$(SMALL_CONFIG),$(if $(filter mem,$(1)),$(MEM_CONFIG),$(if $(filter sq,$(1)),$(SQ_CONFIG),$(CONFIG))))))
 
 drc-full:
 	$(MAKE) -j 4 $(addprefix drc-full-,$(REVISIONS))
@@ -492,6 +518,7 @@ drc-full-d160 density-d160: d160-src
 drc-full-lp density-lp: lp-src
 drc-full-small density-small: small-src
 drc-full-mem density-mem: mem-src
+drc-full-sq density-sq: sq-src
 
 # Power over the streaming window of the workload alone, for the
 # low-power revisions
