@@ -512,7 +512,8 @@ record-variant: $(SYNTH_NETLIST) $(FINAL)/$(TOP).gds views
 
 # Detailed routing again from the global route, in a folder of its own, with
 # each pass's markers placed in the floorplan. The router writes no report of
-# its first pass, so pass 0 is counted from the logs alone.
+# its first pass, so pass 0 is counted from the logs and placed by a check of
+# the routes that the pass left.
 ROUTE_PASSES     := $(FLOW_BUILD)/route_passes
 ROUTE_PASSES_DB  := $(LAYOUT)/9_1_global_route.odb
 ROUTE_PASSES_LOG := $(LOGS)/9_2_route.log
@@ -528,7 +529,10 @@ route-passes:
 	@test -f $(ROUTE_PASSES_DB) || { echo "route-passes: $(ROUTE_PASSES_DB) is missing"; exit 1; }
 	@rm -rf $(ROUTE_PASSES)
 	$(call stage,route_passes,$(ROUTE_PASSES_DB),route_passes.tcl)
+	$(call stage,route_passes_check,$(ROUTE_PASSES)/route_passes_snapshots/drt_iter0.odb,route_passes_check.tcl)
+	@rm -rf $(ROUTE_PASSES)/route_passes_snapshots
 	$(PYTHON) scripts/route_passes.py --reports $(ROUTE_PASSES)/route_passes.drc.rpt --first-pass 1 \
+		--recheck $(ROUTE_PASSES)/route_passes_check.rpt \
 		--log $(ROUTE_PASSES)/route_passes.log $(if $(wildcard $(ROUTE_PASSES_LOG)),--log $(ROUTE_PASSES_LOG)) \
 		--def $(basename $(ROUTE_PASSES_DB)).def --lef $(SRAM_LEFS) --out $(ROUTE_PASSES)/passes.txt
 

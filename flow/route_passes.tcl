@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read.tcl
 set_propagated_clock [all_clocks]
 
+# The router reports no markers of its first pass, so that pass's routes
+# are saved and checked in a later session
+file mkdir $::env(OUT)_snapshots
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir $::env(OUT)_snapshots
+
 # The arguments of the route stage, so that every pass repeats its count at
 # the same thread count. Nothing is written back to the database.
 detailed_route \

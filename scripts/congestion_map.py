@@ -100,6 +100,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs")
     parser.add_argument("--adjust", required=True, help="pairs of layer and share kept unused")
     parser.add_argument("--blocked", default="Metal1 Metal2 Metal3 Metal4", help="layers that macros block")
+    parser.add_argument("--window", nargs=5, action="append", default=[], metavar=("NAME", "X1", "Y1", "X2", "Y2"),
+                        help="a region on the die in um whose mean and highest demand are given by layer")
     parser.add_argument("--out", required=True, help="stem of the pictures and the table")
     args = parser.parse_args()
 
@@ -148,6 +150,22 @@ def main():
             image.write(bytes(value for pixel in pixels for value in pixel))
         subprocess.run(["convert", str(ppm), "-scale", "200%", f"{args.out}_{layer}.png"], check=True)
         ppm.unlink()
+
+    # Demand over the adjusted tracks inside each window, open gcells only
+    if args.window:
+        lines.append("")
+        lines.append("window           layer   gcells  mean  worst")
+    for name, *edges in args.window:
+        low_x, low_y, high_x, high_y = (round(float(value) * dbu) for value in edges)
+        for layer in sorted(adjust):
+            tracks = (gcell / dbu) / layers[layer]["pitch"] * (1.0 - adjust[layer])
+            ratios = [demand.get(layer, {}).get((x, y), 0) / tracks
+                      for x in range(die[0], die[2], gcell) for y in range(die[1], die[3], gcell)
+                      if low_x <= x and x + gcell <= high_x and low_y <= y and y + gcell <= high_y
+                      and not (layer in blocked and covered(x, y))]
+            if not ratios:
+                sys.exit(f"congestion map: window {name} holds no open gcell on {layer}")
+            lines.append(f"{name:<16} {layer:<7} {len(ratios):6d}  {sum(ratios) / len(ratios):.2f}  {max(ratios):5.2f}")
 
     Path(f"{args.out}.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

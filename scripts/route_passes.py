@@ -228,6 +228,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="SRAM LEFs")
     parser.add_argument("--first-pass", type=int, default=0, help="first pass that has a report")
+    parser.add_argument("--recheck", help="markers of a check of pass 0's snapshot, which places that pass")
     parser.add_argument("--edge-margin", type=float, default=5.0)
     parser.add_argument("--pin-margin", type=float, default=15.0)
     parser.add_argument("--channel-width", type=float, default=120.0)
@@ -282,9 +283,17 @@ def main():
             if count:
                 body += counted("type", first_log[number]["types"], count)
                 body += counted("layer", log_layers, count)
-            continue
-        markers = reports[number]
-        body.append(f"Pass {number}: {len(markers)} markers")
+            if number != 0 or not args.recheck or not count:
+                continue
+
+            # The check of the snapshot names types and counts a little
+            # differently from the router, so its places are an estimate
+            markers = read_report(args.recheck)
+            body.append(f"Pass 0 places from a check of its snapshot: {len(markers)} markers against {count} "
+                        f"in the log, an estimate")
+        else:
+            markers = reports[number]
+            body.append(f"Pass {number}: {len(markers)} markers")
         if not markers:
             continue
         regions = Counter()
@@ -315,9 +324,10 @@ def main():
         number = shown[0]
         name, count = by_pass[number].most_common(1)[0]
         total = sum(by_pass[number].values())
-        summary = (f"summary: pass {number}, {count} of {total} markers ({100.0 * count / total:.0f}%) "
-                   f"at {name}")
-        unreported = [str(earlier) for earlier in passes if earlier < number and earlier not in reports]
+        summary = (f"summary: pass {number}{' (snapshot check)' if number not in reports else ''}, "
+                   f"{count} of {total} markers ({100.0 * count / total:.0f}%) at {name}")
+        unreported = [str(earlier) for earlier in passes
+                      if earlier < number and earlier not in reports and earlier not in by_pass]
         if unreported:
             summary += f"; no report of pass {', '.join(unreported)}"
 

@@ -153,6 +153,12 @@ def stray_report(folder):
     (folder / "route.drc.rpt-3.rpt").write_text("")
 
 
+# A check of pass 0's snapshot whose second marker has a stray line
+def broken_recheck(folder):
+    (folder / "recheck.rpt").write_text(PASS_ONE + "\tcomment: shape\n")
+    return ["--first-pass", "1", "--recheck", str(folder / "recheck.rpt")]
+
+
 CASES = {
     "good input": good,
     "unparsed line": failing(unparsed, "unparsed line: \tcomment: shape"),
@@ -164,6 +170,7 @@ CASES = {
     "first pass without a report": failing(lambda folder: ["--first-pass", "0"], "FAIL pass 0: the report"),
     "report of no pass": failing(stray_report, "belongs to no pass of the log"),
     "logs that differ": failing(other_log, "FAIL pass 2: 0 markers in the report, [0, 1] in the logs"),
+    "unparsed line in the pass 0 check": failing(broken_recheck, "unparsed line: \tcomment: shape"),
     "log without a route": failing(lambda folder: (folder / "route.log").write_text("read dpp.odb\n"),
                                    "holds no pass of a detailed route"),
     "no SRAM placed": failing(lambda folder: (folder / "layout.def").write_text(
