@@ -6,7 +6,7 @@ VIEWS_CHECK       := $(FLOW_BUILD)/views_check
 VIEWS_CHECK_FAULT := $(FLOW_BUILD)/views_check_fault
 VIEWS_PORTS       := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).ports.rpt)
 
-# Pins keep the base's edges and order in every revision
+# Pins keep the base's edges and order unless a revision gives its own
 VIEWS_REFERENCE ?= $(BUILD)/base/final/$(TOP).def
 
 # The stand-in die leaves this margin round the block, on the grid of the
@@ -88,7 +88,7 @@ views-check-faults: $(VIEW_FILES) $(VIEWS_PORTS) $(FINAL)/$(TOP).gds
 	$(call views_check_run,$(VIEWS_CHECK_FAULT)/edge,$(VIEWS_CHECK_FAULT)/$(TOP).lef,$(VIEWS))
 	@grep -E "^FAIL|$(VIEWS_FAULT_PIN)" $(VIEWS_CHECK_FAULT)/edge/check.log || true
 	@if [ "$$(cat $(VIEWS_CHECK_FAULT)/edge/exit_code)" = 1 ] \
-		&& grep -q "^FAIL  lef/pin_edges .*$(VIEWS_FAULT_PIN) on the north edge, base west" \
+		&& grep -q "^FAIL  lef/pin_edges .*$(VIEWS_FAULT_PIN) on the north edge, reference [a-z]*" \
 			$(VIEWS_CHECK_FAULT)/edge/check.log; then \
 		echo "views-check fault pin on the north edge: detected, PASS"; \
 	else tail -20 $(VIEWS_CHECK_FAULT)/edge/check.log; echo "views-check fault pin on the north edge: missed, FAIL"; \

@@ -184,7 +184,7 @@ def check_geometry(check, report, layout, reference, size, origin):
                f"{len(moved)} differ")
     details(moved)
 
-    # Edge and order along each edge against the base's pins
+    # Edge and order along each edge against the reference's pins
     edges = {}
     off_edge = []
     for name, pin in sorted(reference["pins"].items()):
@@ -198,9 +198,9 @@ def check_geometry(check, report, layout, reference, size, origin):
         touching = {"west": rect[0] == 0, "east": rect[2] == size[0],
                     "south": rect[1] == 0, "north": rect[3] == size[1]}[lef_edge]
         if lef_edge != edge or not touching:
-            off_edge.append(f"{name} on the {lef_edge} edge{'' if touching else ' (inside)'}, base {edge}")
+            off_edge.append(f"{name} on the {lef_edge} edge{'' if touching else ' (inside)'}, reference {edge}")
         edges.setdefault(edge, []).append((offset, name, lef_offset))
-    check.item("lef/pin_edges", not off_edge, f"{len(reference['pins'])} pins on the base's edges, "
+    check.item("lef/pin_edges", not off_edge, f"{len(reference['pins'])} pins on the reference's edges, "
                f"{len(off_edge)} off them {off_edge[:2]}")
     details(off_edge)
     for edge in ("west", "south", "east", "north"):
@@ -345,7 +345,7 @@ def main():
     parser.add_argument("--top", nargs="+", required=True, help="stand-in top reports, one a corner")
     parser.add_argument("--block", nargs="+", required=True, help="the block's port figures, same corners")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF of the revision")
-    parser.add_argument("--reference", required=True, help="DEF of the base revision, whose pin edges and order hold")
+    parser.add_argument("--reference", required=True, help="DEF whose pin edges and order hold")
     parser.add_argument("--gds", help="final GDS of the revision")
     parser.add_argument("--map", help="layer map of the kit's stream format")
     parser.add_argument("--margin", type=float, required=True, help="place of the macro in the top, um")
