@@ -119,3 +119,20 @@ dppsmall,spectrum_interval_excess,0
 dppsmall,synth_cells,53406
 dppsmall,timed_endpoints,39900
 dppsmall,wire_length_um,2.7143e+06
+dppsq,bench_fft_points,256
+dppsq,bench_lost_frames,0
+dppsq,bench_spectrum_cycles,256
+dppsq,cell_area_um2,1.02331e+06
+dppsq,core_area_um2,2.26533e+06
+dppsq,die_area_um2,2.3785e+06
+dppsq,excepted_endpoints,920
+dppsq,exceptions,9
+dppsq,hold_slack_ns,0.118661
+dppsq,max_delays_ns,6.944
+dppsq,period_ns,6.944
+dppsq,power_mw,46.0718
+dppsq,setup_slack_ns,0.802922
+dppsq,spectrum_interval_excess,0
+dppsq,synth_cells,53375
+dppsq,timed_endpoints,39836
+dppsq,wire_length_um,2.72853e+06
