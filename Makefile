@@ -47,7 +47,7 @@ help:
 	@echo "signoff   the eight revisions to GDS and views, their whole sign-off and own checks"
 	@echo "drc-full  the whole DRC deck, extra rules included, on each revision's GDS"
 	@echo "density   the kit's density rules on each revision's GDS"
-	@echo "stream-lp, stream-small, stream-mem   power over the workload's streaming window"
+	@echo "stream-lp, stream-small, stream-mem, stream-sq   power over the workload's streaming window"
 	@echo "record    renew the recorded sign-off figures of the eight revisions"
 
 # ---------------------------------------------------------------------------
@@ -529,6 +529,10 @@ stream-%: FORCE
 
 stream-mem: mem-src FORCE
 	cd $(MEM_SRC) && $(SIGNOFF) run signoff/stream-mem.toml --only power --out $(abspath $(BUILD))/signoff/stream-mem
+
+stream-sq: sq-src FORCE
+	cd $(SQ_SRC) && $(SIGNOFF) run signoff/stream-mem.toml -D variant=sq -D limits=dppsq --only power \
+		--out $(abspath $(BUILD))/signoff/stream-sq
 
 stream-lp: lp-src
 stream-small: small-src

@@ -544,8 +544,10 @@ route-passes-fault:
 # ---------------------------------------------------------------------------
 
 # Slack and length of the data path's hops between units and FFT stages, on
-# the global route or on another stage's database
-HOP_DB ?= $(LAYOUT)/9_1_global_route.odb
+# the global route, on another stage's database or on a final layout with
+# its slow parasitics
+HOP_DB   ?= $(LAYOUT)/9_1_global_route.odb
+HOP_SPEF ?=
 HOPS   ?= window_to_fft    u_window.*           u_fft.stage_* \
           fft_in_to_s1     u_fft.stage_*        u_fft.g_stage[1].* \
           s1_to_s2         u_fft.g_stage[1].*   u_fft.g_stage[2].* \
@@ -564,9 +566,9 @@ HOPS   ?= window_to_fft    u_window.*           u_fft.stage_* \
 .PHONY: hop-slack
 hop-slack:
 	@mkdir -p $(LOGS)
-	@IN_DB=$(HOP_DB) STAGE=hop_slack SDC=$(SDC) HOPS='$(HOPS)' $(PNR) $(FLOW_DIR)/hop_slack.tcl \
+	@IN_DB=$(HOP_DB) HOP_SPEF=$(HOP_SPEF) STAGE=hop_slack SDC=$(SDC) HOPS='$(HOPS)' $(PNR) $(FLOW_DIR)/hop_slack.tcl \
 		> $(LOGS)/hop_slack.log 2>&1 || { tail -20 $(LOGS)/hop_slack.log; exit 1; }
-	@sed -n '/^hop  /,$$p' $(LOGS)/hop_slack.log
+	@sed -n '/^hop  /,$$p' $(LOGS)/hop_slack.log | grep -v '^\['
 
 # Standard-cell density in each region of a floorplan that names them
 .PHONY: region-density

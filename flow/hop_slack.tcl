@@ -6,8 +6,10 @@ source $::env(FLOW_DIR)/read.tcl
 set_propagated_clock [all_clocks]
 
 # Placed databases are timed on placement estimates, routed ones on their
-# global routes
-if {[string match "*6_3_place*" $::env(IN_DB)] || [string match "*7_spares*" $::env(IN_DB)]} {
+# global routes, and a final layout on the parasitics given with it
+if {[info exists ::env(HOP_SPEF)] && $::env(HOP_SPEF) ne ""} {
+    read_spef -corner slow $::env(HOP_SPEF)
+} elseif {[string match "*6_3_place*" $::env(IN_DB)] || [string match "*7_spares*" $::env(IN_DB)]} {
     set_propagated_clock [list]
     estimate_parasitics -placement
 } else {
