@@ -643,3 +643,114 @@ at the table point, against 5.34 ns for the 256-word one), in the inputs'
 setup and hold tables, which lie within 0.05 ns of the 256-word macro's, in
 the pins per edge, in the spare groups' reach or in the IR drop.
 Placement, routing and IR drop were not run in the review.
+
+
+8 Revision H
+============
+
+The plan of revision H, revision G's function, RTL and macros in a square
+die of at most 1,545 um on a side with its pins on the south and east edges
+(Porirua-DPP Specification, section 18), was reviewed against the
+requirements, the specification and revision G's built layout before its
+scripts were written, looking for faults against the budgets and at limits.
+Revision G's routed database, its sign-off timing and the kit's macro views
+gave the figures; every length for revision H in the review was an estimate
+from macro places. The faults of that review (H-1 to H-11) and those of the
+plan's own review (H-12 to H-16) are listed below. Run R30 is the trial of
+revision H's two arrangements and run R31 its closure and sign-off.
+
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| id             | failing case                               | severity   | fix                                    | test or run          |
++================+============================================+============+========================================+======================+
+| H-1            | In the bands arrangement the plan's FFT    | serious    | The trial placed both arrangements and | R30 region densities |
+|                | band of 445 um, sized on revision G's band |            | measured each region on the placed     |                      |
+|                | area (which also held the window and the   |            | DEF. The bands arrangement gave the    |                      |
+|                | frame control), leaves the post-processing |            | FFT band 354 um between its rows and   |                      |
+|                | a north band that places near 66%.         |            | let the south strip hold more than the |                      |
+|                |                                            |            | window. It placed at 56.1% (south),    |                      |
+|                |                                            |            | 54.8% (FFT) and 57.9% (north), and was |                      |
+|                |                                            |            | not built.                             |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-2            | A full-width row of two 702.83 um macros   | serious    | Both rows of the bands arrangement     | R30 attempts B1 and  |
+|                | leaves one passage of about 99 um, about   |            | have one aligned passage in the        | B2, route demand by  |
+|                | 248 vertical tracks, for every net between |            | middle, kept free of cells. Its first  | window               |
+|                | the FFT band and the north band. Revision  |            | global route ended 2 tracks over       |                      |
+|                | G sent 288 nets through 465 um of          |            | capacity north of the passage, and     |                      |
+|                | openings.                                  |            | moving ``u_bg_ram`` west (B2) made it  |                      |
+|                |                                            |            | far worse. The columns arrangement,    |                      |
+|                |                                            |            | which has no full-width wall, met the  |                      |
+|                |                                            |            | route gate and was built.              |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-3            | The columns' crossing to the east carries  | serious    | The placer kept the power unit by      | R30 and R31 hop      |
+|                | the bit reversal's output into the power   |            | ``u_brev_ram``'s pins, so the crossing | slack                |
+|                | unit's squarer, a path with +0.848 ns in   |            | carries the power output (+3.13 ns in  | (bitrev_to_power,    |
+|                | revision G, which the crossing lengthens.  |            | revision G). The capture-to-power hop  | power_to_accum)      |
+|                |                                            |            | is named in the hop table.             |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-4            | Revision G's worst path is an unbuffered   | serious    | The columns arrangement keeps          | make hop-slack, R30  |
+|                | 0.78 mm stage 1 to stage 2 net. A hop that |            | ``u_fft_d128`` and ``u_fft_d64``       | and R31              |
+|                | passes a macro holds only if its long wire |            | facing one band at the same x, so      |                      |
+|                | falls on the register segment with slack.  |            | stage 1 to stage 2 does not pass a     |                      |
+|                |                                            |            | macro. Every hop between units and FFT |                      |
+|                |                                            |            | stages is named with its slack and     |                      |
+|                |                                            |            | length at placement, global route and  |                      |
+|                |                                            |            | sign-off.                              |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-5            | DR-H3's rule (MY or R180) is wrong for     | minor      | The place table gives each             | floorplan check,     |
+|                | macros side by side, where R0 puts         |            | arrangement's orientation: R180 in the | fault with a turned  |
+|                | ``u_acc_hi``'s bit 0 beside ``u_acc_lo``'s |            | columns, R0 in the bands. The          | macro                |
+|                | bit 31.                                    |            | floorplan check holds the built one.   |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-6            | The pin spans fit (59 pins in 111.4 um,    | minor      | The east pins stand in the south-east  | pin-order check and  |
+|                | 155 in 258.7 um), but macros flush with    |            | below ``u_bg_ram``, by the fabric, and | its faults           |
+|                | the east edge cover up to 393 um of it.    |            | the south pins just east of            |                      |
+|                |                                            |            | ``u_win_ram``.                         |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-7            | clk_sample enters at the south and must    | minor      | clk_sample enters beside the window.   | clock check per      |
+|                | reach the north-east corner. Insertion     |            | Insertion is 2.242 ns and skew 0.355   | corner (R31)         |
+|                | delay rises with the distance from the     |            | ns at the slow corner, against         |                      |
+|                | pin.                                       |            | revision G's 2.140 and 0.303 ns.       |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-8            | A 64-word macro's VDDARRAY band is 21.46   | minor      | None. Static IR drop stays far under   | sign-off ir check    |
+|                | um high and may get one Metal5 strap on a  |            | its limit.                             |                      |
+|                | core-referred phase.                       |            |                                        |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-9            | The spare check measures straight          | minor      | None. Listed as a weakness.            | spare check          |
+|                | distance, which counts reach across a      |            |                                        |                      |
+|                | macro that a wire must go round.           |            |                                        |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-10           | A die of up to 1,530 um would keep Activ   | minor      | None. The slot's die is kept, and the  | make density         |
+|                | at 35.0%, at the cost of narrower          |            | integration notes give the fill that   |                      |
+|                | passages.                                  |            | the chip must add.                     |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-11           | Configuration and reset paths to a distant | minor      | The columns arrangement was built. The | R31 slack            |
+|                | strip lose slack in the bands arrangement. |            | reset recovery and configuration paths |                      |
+|                |                                            |            | are in the sign-off's slack check.     |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-12 (DR-H1)   | With the three FFT delays stacked in one   | serious    | ``u_fft_d64`` and ``u_fft_d32`` stand  | R30 and R31 hop      |
+|                | column, at least one stage hop crosses two |            | back to back 30.24 um off the west     | slack (s2_to_s3)     |
+|                | macro backs and runs round their east      |            | edge, so the hop passes round either   |                      |
+|                | ends, about 1.6 mm for bit 0.              |            | end. It measured 615 um at the global  |                      |
+|                |                                            |            | route.                                 |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-13 (DR-H2)   | The plan first set the east column's cells | minor      | The trial measured each region on the  | R30 region densities |
+|                | on the final rather than the placed basis. |            | placed DEF.                            |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-14 (DR-H3)   | With both accumulator macros flush east in | minor      | ``u_acc_hi`` is R180 under             | floorplan check,     |
+|                | R0 and MX, ``u_acc_hi``'s bit 0 lies 381.7 |            | ``u_acc_lo``, its bit 0 0.6 um from    | accumulator slack    |
+|                | um from ``u_acc_lo``'s bit 31.             |            | ``u_acc_lo``'s bit 31.                 |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-15 (DR-H4)   | The block's Activ density falls under the  | minor      | None to the slot. The integration      | make density         |
+|                | kit's 35% global minimum in the larger     |            | notes give the Activ area that the     |                      |
+|                | die.                                       |            | chip's fill must add.                  |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+| H-16 (DR-H5)   | The plan named the crossing as the 32-bit  | minor      | The trial measured the route demand    | R30 route demand by  |
+|                | bin power; it is the bit reversal's        |            | through the crossing.                  | window               |
+|                | output, about 34 nets.                     |            |                                        |                      |
++----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
+
+The review found no fault in the pins' fit on the two edges, in the grid's
+IR drop at the far corner (0.074% in revision G against 2%), or in the
+sample and fabric clocks' entry points, whose insertion delay it estimated
+under 2.7 ns from either edge. Placement and routing were not run in the
+review.

@@ -2187,3 +2187,192 @@ The new macro brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on Metal4 like
 the others, and the Metal5 straps at 10.8 um cross its supply bands at least
 twice. The two new macros need 72 tie cells on their unused inputs, against
 508 on the two 256-word macros that they replace.
+
+18 Square part for a second chip
+================================
+
+Revision H is revision G's function, RTL and macros in a square die for a
+second chip, which places the block in a square slot of 1,545 x 1,545 um at
+one of its corners, with the ADC receiver, the scanner controller and the
+test controller south of the slot and the fabric east of it. Only the
+``ID`` revision code changes in the RTL. The block is built again on every
+layer with its pins on the south and east edges alone. Every other target
+is revision G's, power included, and the function stays cycle- and
+bit-exact. The differences from revision G are listed below.
+
++--------------------------------+----------------------------------------------------------+
+| item                           | revision H                                               |
++================================+==========================================================+
+| ``ID`` bits 7:0                | revision code 0x08, so ``ID`` reads 0x4450_0808 at N =   |
+|                                | 256 (Porirua-DPP Interface, section 3)                   |
++--------------------------------+----------------------------------------------------------+
+| die                            | 1,542.24 x 1,542.24 um, 2,378,504 um2 (section 18.1)     |
++--------------------------------+----------------------------------------------------------+
+| core                           | 1,505.76 x 1,504.44 um, margins 18.24 um east and west,  |
+|                                | 18.90 um north and south                                 |
++--------------------------------+----------------------------------------------------------+
+| macros                         | two columns (section 18.2)                               |
++--------------------------------+----------------------------------------------------------+
+| pins                           | south and east edges in the order of section 18.3        |
++--------------------------------+----------------------------------------------------------+
+
+The placement density target, the clock tree's spread bound, the route
+gate, the scan chains, the spare rules and the clock gates are revision
+G's, laid out anew in the outline.
+
+18.1 Outline
+------------
+
+A square die whose corner and margins lie on the placement grid has a side
+that is a whole number of sites (0.48 um) and of rows (3.78 um), so it
+steps by 30.24 um. The largest such side within the slot is 51 steps, and
+each margin is the fewest sites or rows that give at least 18 um. The
+following table gives the derivation from the synthesized netlist, which
+the flow repeats on every run.
+
++------------------------------------------+--------------------------------------+
+| quantity                                 | value                                |
++==========================================+======================================+
+| die of 51 steps                          | 1,542.24 x 1,542.24 um, 2,378,504    |
+|                                          | um2                                  |
++------------------------------------------+--------------------------------------+
+| die of 52 steps                          | 1,572.48 um on a side, outside the   |
+|                                          | slot                                 |
++------------------------------------------+--------------------------------------+
+| margins                                  | 38 sites (18.24 um) and 5 rows       |
+|                                          | (18.90 um)                           |
++------------------------------------------+--------------------------------------+
+| core                                     | 1,505.76 x 1,504.44 um, 2,265,326    |
+|                                          | um2                                  |
++------------------------------------------+--------------------------------------+
+| standard cells, scan flops included,     | 920,416 um2                          |
+| before clock tree and repair             |                                      |
++------------------------------------------+--------------------------------------+
+| macros                                   | 550,539 um2                          |
++------------------------------------------+--------------------------------------+
+| utilization                              | 64.9% (base 52.1%, revision G 67.0%) |
++------------------------------------------+--------------------------------------+
+
+The square cannot use revision G's 1.6:1 width, so it is 1.6% larger than
+revision G's die. Its Activ density is lower (section 18.5).
+
+18.2 Macro columns
+------------------
+
+The eight macros are 4,767 um wide and the core 1,506 um, so at most two
+can stand side by side, and revision G's three full-width rows do not fit.
+The macros stand in two columns instead, each macro facing the logic of its
+unit, and the data flows up the west column and down the east one. The
+places are given below, as lower-left corners from the core's corner.
+Every macro keeps its Metal2 pins on a horizontal edge: R0 faces them
+south, MX and R180 north.
+
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+| macro           | orientation | x (um)            | y (um)     | faces                                     |
++=================+=============+===================+============+===========================================+
+| ``u_win_ram``   | MX          | 0                 | 0          | the window, by the ADC pins               |
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+| ``u_fft_d128``  | MX          | 30.24             | 200.34     | stages 1 and 2 (band A)                   |
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+| ``u_fft_d64``   | R0          | 30.24             | 567.00     | stages 1 and 2 (band A)                   |
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+| ``u_fft_d32``   | MX          | 30.24             | 650.16     | stages 3 to 8 and the bit reversal        |
+|                 |             |                   |            | (band B)                                  |
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+| ``u_brev_ram``  | R0          | 30.24             | 1,364.58,  | band B                                    |
+|                 |             |                   | top flush  |                                           |
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+| ``u_acc_lo``    | R0          | 802.56, east      | 1,364.58,  | the power unit and the accumulator        |
+|                 |             | flush             | top flush  |                                           |
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+| ``u_acc_hi``    | R180        | 1,085.76, east    | 1,096.20   | the accumulator, its bit 0 under          |
+|                 |             | flush             |            | ``u_acc_lo``'s bit 31                     |
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+| ``u_bg_ram``    | MX          | 788.16            | 831.60     | the normalizer                            |
++-----------------+-------------+-------------------+------------+-------------------------------------------+
+
+The window stands at the ADC pins in the south-west corner. Stages 1 and 2
+lie in band A between ``u_fft_d128`` and ``u_fft_d64``, and the hop from
+stage 2 to stage 3 passes round the ends of ``u_fft_d64`` and ``u_fft_d32``,
+which stand back to back 30.24 um off the core's west edge. Stages 3 to 8
+and the bit reversal fill band B up to ``u_brev_ram`` at the north edge. The
+stream crosses to the east column at the north as the bit reversal's output
+into the power unit, then falls through the accumulator between
+``u_acc_lo`` and ``u_acc_hi``, the normalizer over ``u_bg_ram``, and the
+classifier, the wind fit, the result FIFO and the AHB slave in the
+south-east, by the east pins.
+
+Four strips where nets pass a macro's end are kept free of cells by soft
+blockages: both sides of ``u_bg_ram``, and east of the ``u_fft_d64`` and
+``u_fft_d32`` pair and of ``u_fft_d128``. The regions and their densities
+after placement are given below (run record R30).
+
++--------------------------+-------------------------------------+---------------+-------------------------+
+| region                   | extent from the core's corner (um)  | free row area | standard-cell density   |
+|                          |                                     | (um2)         |                         |
++==========================+=====================================+===============+=========================+
+| window                   | x 0 to 733, y 0 to 200.34           | 115,269       | 49.9%                   |
++--------------------------+-------------------------------------+---------------+-------------------------+
+| band A                   | x 0 to 733, y 200.34 to 567         | 167,473       | 60.7%                   |
++--------------------------+-------------------------------------+---------------+-------------------------+
+| band B                   | x 0 to 733, y 567 to the top        | 471,238       | 56.6%                   |
++--------------------------+-------------------------------------+---------------+-------------------------+
+| accumulator              | x 733 to the east, y 1,096.2 up     | 154,703       | 58.5%                   |
++--------------------------+-------------------------------------+---------------+-------------------------+
+| normalizer               | x 733 to the east, y 831.6 to       | 130,184       | 44.5%                   |
+|                          | 1,096.2                             |               |                         |
++--------------------------+-------------------------------------+---------------+-------------------------+
+| south-east               | x 733 to the east, y 0 to 831.6     | 639,624       | 59.0%                   |
++--------------------------+-------------------------------------+---------------+-------------------------+
+| core                     |                                     | 1,678,491     | 56.7%                   |
++--------------------------+-------------------------------------+---------------+-------------------------+
+
+The well of ``u_bg_ram``'s control block reaches its pin edge, so the row
+over that edge must be an N row, whose well lies on its far side, as in
+every earlier revision. ``u_bg_ram`` therefore stands one row lower than
+the trial first placed it (run record R31).
+
+18.3 Pins
+---------
+
+The south edge takes the ADC, sample clock and reset, mark, test and scan
+pins, and the east edge the result, interrupt, fabric clock and reset and
+AHB pins. The north and west edges have none. Along each edge the groups
+follow the data flow in the order below, each bus in its bit order from
+bit 0, with ``scan_in`` and ``scan_out`` alternating by chain. The
+pin-order check holds the layout to this map. Spans are given along the
+edge from the die's corner.
+
++----------+---------------------------------------------------------------+------------------+-----------------+
+| edge     | groups in order (pins)                                        | span (um)        | layer and pitch |
++==========+===============================================================+==================+=================+
+| south,   | ``adc_i`` (12), ``adc_q`` (12), ``adc_valid``,                | x 259.20 to      | Metal2, 1.92 um |
+| west to  | ``clk_sample``, ``rst_sample_n``, ``mark_valid``,             | 370.56           |                 |
+| east     | ``mark_revolution``, ``mark_azimuth`` (12), ``test_mode``,    |                  |                 |
+|          | ``scan_en``, ``scan_in`` and ``scan_out`` (16), 59 in all     |                  |                 |
++----------+---------------------------------------------------------------+------------------+-----------------+
+| east,    | ``res_ready``, ``res_valid``, ``res_data`` (64), ``irq``,     | y 119.28 to      | Metal3, 1.68 um |
+| south to | ``rst_fabric_n``, ``clk_fabric``, ``ahb_hreadyout``,          | 378.00           |                 |
+| north    | ``ahb_hresp``, ``ahb_hrdata`` (32), ``ahb_hsel``,             |                  |                 |
+|          | ``ahb_htrans`` (2), ``ahb_hwrite``, ``ahb_hsize`` (3),        |                  |                 |
+|          | ``ahb_hready``, ``ahb_haddr`` (12), ``ahb_hwdata`` (32), 155  |                  |                 |
+|          | in all                                                        |                  |                 |
++----------+---------------------------------------------------------------+------------------+-----------------+
+
+The south pins stand just east of ``u_win_ram``, by the window, and the east
+pins in the south-east, by the fabric and below ``u_bg_ram``.
+
+18.4 Grid and clock trees
+-------------------------
+
+The grid follows section 16.5 over the new places. ``clk_sample`` enters at the
+south edge at x 307.20 um, beside the window, and ``clk_fabric`` at the
+east edge at y 233.52 um, beside the fabric. The clock trees, their gates
+where the tree splits and the route gate follow sections 16.5 and 16.6.
+
+18.5 Activ density
+------------------
+
+The block ships without fill. In the larger square die its Activ density
+falls under the kit's global minimum of 35%, which the chip's fill must make
+up in the block's channels and margins (Porirua-DPP Integration Notes).

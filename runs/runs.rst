@@ -45,6 +45,9 @@ R25  0fa1ac4  macros alone   --          --          --      --      --        -
 R26  dd728d8  G placement    +0.68       +1.43       0.000   --      0         --   1,502,225  58,510  ``r26_trial_mem.rst``
 R27  dd728d8  G sign-off     +0.625      +1.348      0.000   +0.123  0         0    1,569,639  63,705  ``r27_revision_g.rst``
 R28  d99cd4a  release 1.5    +0.210      +0.560      0.000   +0.108  0         0    --         --      ``r28_release.rst``
+R29  079fc09  G routing      --          --          --      --      --        --   --         --      ``r29_route_passes_g.rst``
+R30  287b802  H placement    +0.743      +1.40       0.000   --      0         --   1,502,538  58,584  ``r30_trial_sq.rst``
+R31  287b802  H sign-off     +0.803      +1.304      0.000   +0.119  0         0    1,573,846  64,065  ``r31_revision_h.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
@@ -77,4 +80,8 @@ and has no layout of the block. R26 and R27 are revision G in its smaller
 die. R26's row is its attempt U1 at placement, with the overflow of its
 global route, and the record lists the first plan's attempts T1 to T12. The
 area of R26 and R27 includes revision G's macros (550,539 um2). R28 gives
-the worst of its seven revisions.
+the worst of its seven revisions. R29 routed revision G's released layout
+again to place each routing pass's violations. R30 and R31 are revision H
+in its square die, with revision G's macros. R30's row is its attempt C8 at
+placement, with the overflow of its global route, and the record lists the
+other attempts of both arrangements.
