@@ -10,14 +10,15 @@ Porirua-DPP Integration Notes
 ========
 
 Porirua-DPP (top ``dpp``) is a flat hard block in IHP SG13G2, 2,237.76 x
-1,398.60 um (1,995.84 x 1,247.40 um in revision F and 1,935.36 x 1,209.60 um
-in revision G), with eight SRAM macros. It runs on two asynchronous clocks.
+1,398.60 um (1,995.84 x 1,247.40 um in revision F, 1,935.36 x 1,209.60 um
+in revision G and 1,542.24 x 1,542.24 um in revision H), with eight SRAM
+macros. It runs on two asynchronous clocks.
 ``clk_sample`` (144 MHz, or 160 MHz in revision D) carries the ADC samples,
 the scanner marks and the whole datapath, and ``clk_fabric`` (100 MHz)
 carries the AHB-Lite slave, the result stream and the interrupt. The function, the registers and the record
 formats are given in Porirua-DPP Specification and Porirua-DPP Interface.
 
-The block is delivered in seven revisions. The base revision is built from
+The block is delivered in eight revisions. The base revision is built from
 its RTL by the flow. The changed revision adds the hard-target level
 ``HT_LEVEL`` (Porirua-DPP Specification, section 12) as an ECO on the routed
 base database, which keeps the outline, the pins, the power grid, the SRAM
@@ -38,7 +39,11 @@ new positions, so it needs a slot and a pin map of its own. Revision G is
 revision F's function with its 64- and 32-word FFT delays on the kit's
 64-word two-port macro, in a die of 2,341,011 um2, 75% of the base's outline
 goal less 0.2% (the same, section 17). It too needs its own slot and pin
-map, and its ``ID`` reads 0x4450_0807.
+map, and its ``ID`` reads 0x4450_0807. Revision H is revision G's function,
+RTL and macros in an exactly square die of 1,542.24 um for a second chip's
+slot of 1,545 x 1,545 um, with its pins on the south and east edges only
+and its ``ID`` at 0x4450_0808 (the same, section 18). Section 10 gives
+what that chip needs.
 
 2 Ports
 =======
@@ -79,6 +84,8 @@ and its spans follow the table.
 The pins of revisions F and G lie at the same pitches within their shorter
 edges, as given below for their final layouts (runs R22 and R27). The
 project's pin-order check holds each pin to the base's edge and order.
+Revision H has a pin map of its own on the south and east edges, given in
+section 10.
 
 +-------+---------------------------+---------------------------+-----------------------------+
 | edge  | span in revision F (um)   | span in revision G (um)   | span in the base (um)       |
@@ -257,6 +264,8 @@ are given below.
 +------------------------+----------+-----------------------------+------------------------+
 | G, small delay macros  | R27      | 0.074% (0.89 mV)            | 45.8 mW                |
 +------------------------+----------+-----------------------------+------------------------+
+| H, square part         | R31      | 0.071% (0.86 mV)            | 46.1 mW                |
++------------------------+----------+-----------------------------+------------------------+
 
 The workload loads the window and background tables with the sample side
 stopped for its first 65.6 us, and streams for the remaining 80.9 us.
@@ -268,6 +277,8 @@ the streaming figure, and revision E's drop at that power scales from the
 figure above. Revisions F and G take 98.0 mW and 94.4 mW over the streaming
 part, of which the macros take 47.1 mW and 43.5 mW (run R27). Revision G's
 two 64-word macros save 3.6 mW while streaming and 1.0 mW on the workload.
+Revision H takes 94.8 mW over the streaming part, of which the macros take
+43.5 mW, as in revision G (run R31).
 
 4 Clocks
 ========
@@ -303,6 +314,26 @@ SRAMs at -55 C, as the kit provides them.
 +----------------+--------+------------------+------------------+------------------+------------------+------------------+
 | ``clk_fabric`` | fast   | 0.517 / 0.029    | 0.517 / 0.031    | 0.496 / 0.029    | 0.500 / 0.031    | 0.498 / 0.033    |
 +----------------+--------+------------------+------------------+------------------+------------------+------------------+
+
+The figures of revisions G and H are given below (runs R27 and R31). In
+revision H ``clk_sample`` enters at the south edge and ``clk_fabric`` at
+the east edge (section 10).
+
++----------------+--------+------------------+------------------+
+| clock          | corner | G, R27 (ns)      | H, R31 (ns)      |
++================+========+==================+==================+
+| ``clk_sample`` | slow   | 2.140 / 0.303    | 2.242 / 0.355    |
++----------------+--------+------------------+------------------+
+| ``clk_sample`` | typ    | 1.326 / 0.189    | 1.378 / 0.204    |
++----------------+--------+------------------+------------------+
+| ``clk_sample`` | fast   | 0.875 / 0.126    | 0.892 / 0.143    |
++----------------+--------+------------------+------------------+
+| ``clk_fabric`` | slow   | 1.157 / 0.111    | 1.158 / 0.069    |
++----------------+--------+------------------+------------------+
+| ``clk_fabric`` | typ    | 0.715 / 0.065    | 0.725 / 0.045    |
++----------------+--------+------------------+------------------+
+| ``clk_fabric`` | fast   | 0.469 / 0.035    | 0.475 / 0.023    |
++----------------+--------+------------------+------------------+
 
 Revision C has the changed revision's figures at every corner (run R9),
 since it keeps that clock tree. Revisions D to F have trees of their own,
@@ -384,31 +415,31 @@ for the whole shift, as the shift constraints assume. An AND gate with
 ``scan_en`` stands at each end of every chain, so ``scan_out`` reads 0 and
 ``scan_in`` is ignored while ``scan_en`` is 0.
 
-The chain lengths of the seven revisions are given below, from the stitch
-logs of runs R6, R13, R18, R22 and R27 and the change logs of runs R7 and
-R9.
+The chain lengths of the eight revisions are given below, from the stitch
+logs of runs R6, R13, R18, R22, R27 and R31 and the change logs of runs R7
+and R9.
 
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| chain | clock          | base, run R6 | changed, run R7 | revision C, run R9 | revision D, run R13 | revision E, run R18 | revision F, run R22 | revision G, run R27 |
-+=======+================+==============+=================+====================+=====================+=====================+=====================+=====================+
-| 0     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 998                 | 998                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| 1     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| 2     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 999                 | 999                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| 3     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 | 998                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| 4     | ``clk_sample`` | 989          | 993             | 993                | 993                 | 999                 | 999                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| 5     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 998                 | 998                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| 6     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 999                 | 999                 | 998                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| 7     | ``clk_fabric`` | 552          | 568             | 568                | 568                 | 568                 | 568                 | 568                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
-| total |                | 7,475        | 7,523           | 7,523              | 7,523               | 7,557               | 7,557               | 7,549               |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| chain | clock          | base, run R6 | changed, run R7 | revision C, run R9 | revision D, run R13 | revision E, run R18 | revision F, run R22 | revision G, run R27 | revision H, run R31 |
++=======+================+==============+=================+====================+=====================+=====================+=====================+=====================+=====================+
+| 0     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 998                 | 998                 | 997                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| 1     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 | 997                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| 2     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 999                 | 999                 | 997                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| 3     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 | 998                 | 998                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| 4     | ``clk_sample`` | 989          | 993             | 993                | 993                 | 999                 | 999                 | 997                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| 5     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 998                 | 998                 | 997                 | 997                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| 6     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 999                 | 999                 | 998                 | 998                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| 7     | ``clk_fabric`` | 552          | 568             | 568                | 568                 | 568                 | 568                 | 568                 | 568                 |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| total |                | 7,475        | 7,523           | 7,523              | 7,523               | 7,557               | 7,557               | 7,549               | 7,549               |
++-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
 
 The ECO places each new flop in the shortest chain of its clock, ahead of a
 nearby scan flop, and revision C moves one spare flop to another link of
@@ -451,14 +482,17 @@ therefore be loaded again after a scan test, before the block is started.
 7 Revisions
 ===========
 
-The seven revisions have the same ports and register map. The changed
+The eight revisions have the same ports and register map. The changed
 revision adds the hard-target rule of the classifier and the field that
 sets it, revision C makes three corrections in metal on the changed
 revision, revision D builds revision C's function again at 160 MHz, and
 revision E builds it again at 144 MHz with less power, revision F
 builds revision E again in a smaller die, and revision G builds revision F
 again with two of its FFT delays on smaller macros in a smaller die still.
-They are listed below.
+They are listed below. Revision H equals revision G in every row of the
+table except four: its ``ID`` reads 0x4450_0808, it is built again on every
+layer in a square die with 840 spare cells, its sign-off configuration is
+``dppsq``, and it takes 46.1 mW on the workload.
 
 +--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
 | item                           | base revision    | changed revision   | revision C         | revision D         | revision E         | revision F         | revision G         |
@@ -505,15 +539,15 @@ They are listed below.
 +--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
 
 Bits 7:0 of ``ID`` hold a revision code (Porirua-DPP Interface, section 3).
-Revision G reads 0x07, revision F 0x06, revision E 0x05, revision D 0x04 and revision C 0x03, and the base
+Revision H reads 0x08, revision G 0x07, revision F 0x06, revision E 0x05, revision D 0x04 and revision C 0x03, and the base
 and changed revisions both read 0x01. Software tells the 160 MHz part by
 this code, and sets ``VEL_SCALE`` for its 625 kHz bins (Porirua-DPP
 Specification, section 14.1). Revision E has revision D's function at
-144 MHz, cycle for cycle, and revisions F and G have revision E's, so
+144 MHz, cycle for cycle, and revisions F to H have revision E's, so
 software needs no change for any of them.
 With ``HT_LEVEL`` at its reset value of 0 the changed revision behaves as
 the base revision, so software that never writes the field sees the base
-rule in all seven. Software that finds code 0x01 tells the base and changed
+rule in all eight. Software that finds code 0x01 tells the base and changed
 revisions apart by writing a nonzero level to ``CLASSIFY`` while the block is
 stopped (``CTRL.run`` 0 and ``STATUS.stopped`` 1) and reading it back. Bits
 15:8 return the level in the changed revision and 0 in the base revision.
@@ -596,6 +630,16 @@ R27). The 720 spare cells are 1.13% of the standard cells, and every placed
 cell lies within 189.4 um of a free spare flop and of a free spare of each
 gate type. The names follow revision D's.
 
+7.6 Spare cells of revision H
+-----------------------------
+
+Revision H places 70 spare groups by the same rule on its own rows (run
+R31). The 840 spare cells are 1.31% of the standard cells, and every placed
+cell lies within 186.1 um of a free spare flop and of a free spare of each
+gate type, measured in a straight line. A spare across a macro from the
+logic that it would serve is counted as within reach although its wire
+must go round the macro (section 9). The names follow revision D's.
+
 8 Hand-off views
 ================
 
@@ -609,11 +653,15 @@ the sources with ``make eco-src`` followed by
 ``build/lp-src`` with ``VARIANT=lp CONFIG=signoff/dpplp.toml``, and revision F
 in ``build/small-src`` with ``VARIANT=small CONFIG=signoff/dppsmall.toml``,
 after ``make metal-src``, ``make d160-src``, ``make lp-src`` and ``make
-small-src`` and ``build/mem-src``. ``make signoff`` builds all seven revisions to GDS and
-views and signs them off. The files of each revision are listed below, with
-``<revision>`` standing for ``base``, ``eco``, ``metal``, ``d160``, ``lp``,
-``small`` or ``mem``. The abstracts of revisions F and G give their own
-outlines and pins.
+small-src``, and revisions G and H in ``build/mem-src`` and ``build/sq-src``
+with ``VARIANT=mem CONFIG=signoff/dppmem.toml`` and ``VARIANT=sq
+CONFIG=signoff/dppsq.toml`` after ``make mem-src`` and ``make sq-src``.
+``make signoff`` builds all eight revisions to GDS and views and signs them
+off. The files of each revision are listed below, with ``<revision>``
+standing for ``base``, ``eco``, ``metal``, ``d160``, ``lp``, ``small``,
+``mem`` or ``sq``. The abstracts of revisions F to H give their own
+outlines and pins, and revision H's gives the square outline with the pins
+on the south and east edges.
 
 +---------------------------------------------+----------------------------------------------------------+
 | file                                        | content                                                  |
@@ -664,8 +712,8 @@ are listed below, and any missing file, unread line or missing figure fails.
 |                   | cell's outline equal to ``SIZE``                           |
 +-------------------+------------------------------------------------------------+
 | pin shapes        | layer and shape of each pin equal to the final DEF's, and  |
-|                   | each pin on the base's edge in the base's order            |
-|                   | (section 2.1)                                              |
+|                   | each pin on the base's edge in the base's order (section   |
+|                   | 2.1), or in revision H on its own final layout's           |
 +-------------------+------------------------------------------------------------+
 | GDS pins          | each pin's label on its layer inside the pin's shape, and  |
 |                   | each signal pin's shape on the pin datatype                |
@@ -737,7 +785,8 @@ models, every figure at the top is within 0.1 ps of the block's.
 
 Revision G's models were written with the change from the start. Every
 revision passes the check at every corner, and both broken copies fail for
-their own reason (run R27 for revision G, run R28 for all seven).
+their own reason (run R27 for revision G, run R28 for all seven, and run
+R31 for revision H, whose pins are held to its own final layout).
 
 9 Known weaknesses
 ==================
@@ -897,3 +946,134 @@ The weaknesses below are known from the run records and are left open.
 | revision.                                 | A later change that adds logic there has less room than in |
 |                                           | revision F.                                                |
 +-------------------------------------------+------------------------------------------------------------+
+| In revision H the spare check measures    | A wire from such a spare must go round the macro, up to    |
+| the straight distance from each cell to a | about 800 um in the worst place. A later metal-only change |
+| free spare (186.1 um at most), which      | next to a macro should take a spare on its own side        |
+| counts a spare across a macro as within   | (design review, finding H-9).                              |
+| reach.                                    |                                                            |
++-------------------------------------------+------------------------------------------------------------+
+| In revision H the well of ``u_bg_ram``'s  | A floorplan that moves ``u_bg_ram`` by an odd number of    |
+| control block reaches its pin edge, and   | rows breaks the kit's NW.b1 rule there. No check of the    |
+| the row over that edge must be an N row   | project holds the row's orientation; the sign-off's DRC    |
+| (run R31).                                | finds it after routing.                                    |
++-------------------------------------------+------------------------------------------------------------+
+| Revision H's detailed routing spends its  | Routing ended clean after six passes, as in revision G. A  |
+| later passes in the Metal5 slot between   | change that adds nets at the pin edges of ``u_bg_ram`` or  |
+| the SRAMs' pin edges and their first grid | ``u_acc_hi`` has little room there.                        |
+| strap, 43 markers after the first pass    |                                                            |
+| against revision G's 13 (runs R29 and     |                                                            |
+| R31).                                     |                                                            |
++-------------------------------------------+------------------------------------------------------------+
+
+10 Square part for a second chip
+================================
+
+Revision H serves a second chip that places the block in a square slot of
+1,545 x 1,545 um at one of its corners, with the ADC receiver, the scanner
+controller and the test controller south of the slot and the fabric east of
+it. Its function, registers, records, budgets, clocks, resets and scan are
+those of revision G, and only what differs is given here (Porirua-DPP
+Specification, section 18).
+
+10.1 Outline and macros
+-----------------------
+
+The die is exactly square, 1,542.24 x 1,542.24 um, within the slot by 2.76
+um on each side that the chip chooses. The core runs from (18.24, 18.90) to
+(1,524.00, 1,523.34) um. The abstract's ``SIZE`` is the die, and it blocks
+Metal1 to TopMetal1 over the whole outline. The macros stand in two columns
+at the places below, as lower-left corners on the die, and ``ID`` reads
+0x4450_0808.
+
++-----------------+-----------------------------------+-------------+---------------------+
+| macro           | master                            | orientation | place (um)          |
++=================+===================================+=============+=====================+
+| ``u_win_ram``   | RM_IHPSG13_1P_256x16_c2_bm_bist   | MX          | 18.24, 18.90        |
++-----------------+-----------------------------------+-------------+---------------------+
+| ``u_fft_d128``  | RM_IHPSG13_2P_256x32_c2_bm_bist   | MX          | 48.48, 219.24       |
++-----------------+-----------------------------------+-------------+---------------------+
+| ``u_fft_d64``   | RM_IHPSG13_2P_64x32_c2            | R0          | 48.48, 585.90       |
++-----------------+-----------------------------------+-------------+---------------------+
+| ``u_fft_d32``   | RM_IHPSG13_2P_64x32_c2            | MX          | 48.48, 669.06       |
++-----------------+-----------------------------------+-------------+---------------------+
+| ``u_brev_ram``  | RM_IHPSG13_2P_256x32_c2_bm_bist   | R0          | 48.48, 1,383.48     |
++-----------------+-----------------------------------+-------------+---------------------+
+| ``u_acc_lo``    | RM_IHPSG13_2P_256x32_c2_bm_bist   | R0          | 820.80, 1,383.48    |
++-----------------+-----------------------------------+-------------+---------------------+
+| ``u_acc_hi``    | RM_IHPSG13_2P_256x16_c2_bm_bist   | R180        | 1,104.00, 1,115.10  |
++-----------------+-----------------------------------+-------------+---------------------+
+| ``u_bg_ram``    | RM_IHPSG13_1P_256x48_c2_bm_bist   | MX          | 806.40, 850.50      |
++-----------------+-----------------------------------+-------------+---------------------+
+
+10.2 Pins
+---------
+
+Every signal pin is on the south or the east edge, none on the north or the
+west. The south pins are Metal2 shapes at a pitch of 1.92 um and the east
+pins Metal3 shapes at 1.68 um, each bus in its bit order from bit 0, and
+``scan_in[k]`` and ``scan_out[k]`` alternate for k = 0 to 7. The groups
+along each edge, with their spans in die coordinates, are given below.
+
++-------+----------------------------------------------+-------+----------------------+
+| edge  | group                                        | pins  | span (um)            |
++=======+==============================================+=======+======================+
+| south | ``adc_i[0]`` to ``adc_i[11]``                | 12    | x 259.20 to 280.32   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``adc_q[0]`` to ``adc_q[11]``                | 12    | x 282.24 to 303.36   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``adc_valid``                                | 1     | x 305.28             |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``clk_sample``                               | 1     | x 307.20             |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``rst_sample_n``                             | 1     | x 309.12             |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``mark_valid``, ``mark_revolution``          | 2     | x 311.04 to 312.96   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``mark_azimuth[0]`` to ``mark_azimuth[11]``  | 12    | x 314.88 to 336.00   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``test_mode``, ``scan_en``                   | 2     | x 337.92 to 339.84   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``scan_in[k]``, ``scan_out[k]``              | 16    | x 341.76 to 370.56   |
++-------+----------------------------------------------+-------+----------------------+
+| east  | ``res_ready``, ``res_valid``                 | 2     | y 119.28 to 120.96   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``res_data[0]`` to ``res_data[63]``          | 64    | y 122.64 to 228.48   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``irq``, ``rst_fabric_n``, ``clk_fabric``    | 3     | y 230.16 to 233.52   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``ahb_hreadyout``, ``ahb_hresp``             | 2     | y 235.20 to 236.88   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``ahb_hrdata[0]`` to ``ahb_hrdata[31]``      | 32    | y 238.56 to 290.64   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``ahb_hsel``, ``ahb_htrans[1:0]``,           | 8     | y 292.32 to 304.08   |
+|       | ``ahb_hwrite``, ``ahb_hsize[2:0]``,          |       |                      |
+|       | ``ahb_hready``                               |       |                      |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``ahb_haddr[0]`` to ``ahb_haddr[11]``        | 12    | y 305.76 to 324.24   |
+|       +----------------------------------------------+-------+----------------------+
+|       | ``ahb_hwdata[0]`` to ``ahb_hwdata[31]``      | 32    | y 325.92 to 378.00   |
++-------+----------------------------------------------+-------+----------------------+
+
+The south group stands just east of ``u_win_ram``, by the window, and the
+east group in the south-east, by the result FIFO and the AHB slave.
+
+10.3 Clocks, resets and supplies
+--------------------------------
+
+``clk_sample`` enters at the south edge at (307.20, 0) um beside
+``rst_sample_n`` at (309.12, 0) um, and ``clk_fabric`` at the east edge at
+(1,542.24, 233.52) um beside ``rst_fabric_n`` at (1,542.24, 231.84) um. The
+insertion delay and skew of each domain are given in section 4 (run R31).
+The chip balances its ADC receiver, scanner controller and fabric to them as
+for the other revisions. The supply pins are 20 full-height TopMetal1 straps
+of each net over the core height, at the pitch and offsets of section 3.1
+from the new core's west edge, and three short ``VDD`` pieces over the
+SRAMs. The chip joins them from TopMetal2, which the block leaves empty.
+
+10.4 Power, IR drop and fill
+----------------------------
+
+Revision H takes 46.1 mW on the workload and 94.8 mW while streaming,
+against revision G's 45.8 and 94.4 mW, and its static IR drop is 0.071%
+(0.86 mV) of the supply on the worse rail (section 3.3). The block ships
+without fill.
