@@ -570,6 +570,14 @@ hop-slack:
 		> $(LOGS)/hop_slack.log 2>&1 || { tail -20 $(LOGS)/hop_slack.log; exit 1; }
 	@sed -n '/^hop  /,$$p' $(LOGS)/hop_slack.log | grep -v '^\['
 
+# A vectorless power figure of the placed design, to compare floorplans
+.PHONY: power-estimate
+power-estimate: $(PLACED).odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	@IN_DB=$(PLACED).odb STAGE=power_estimate SDC=$(SDC) $(PNR) $(FLOW_DIR)/power_estimate.tcl \
+		> $(LOGS)/power_estimate.log 2>&1 || { tail -20 $(LOGS)/power_estimate.log; exit 1; }
+	@grep "^power estimate:" $(LOGS)/power_estimate.log
+
 # Standard-cell density in each region of a floorplan that names them
 .PHONY: region-density
 region-density: $(PLACED).odb

@@ -264,12 +264,33 @@ pins (212 um from the bit reversal's capture), so the tight capture-to-power
 path does not cross. In B1 that path ran 1,240 um to a power unit north of
 the passage.
 
-5 Not done
+5 Power and pictures
+====================
+
+A vectorless power figure of each placed arrangement (``make
+power-estimate``, every input toggling in one cycle of ten, slow corner,
+placement parasitics) compares the two floorplans. It is no workload's
+power, which is the sign-off figure of run R31 for C8.
+
++----------+--------------+----------------+-----------------+-----------------+
+| attempt  | total (mW)   | internal (mW)  | switching (mW)  | wire length at  |
+|          |              |                |                 | global route    |
++==========+==============+================+=================+=================+
+| C8       | 96.60        | 62.00          | 34.60           | 3.84 m          |
++----------+--------------+----------------+-----------------+-----------------+
+| B1       | 104.00       | 66.60          | 37.30           | 3.86 m          |
++----------+--------------+----------------+-----------------+-----------------+
+
+B1 takes 7.7% more, in internal and switching power alike, with a global
+route 0.5% longer. The difference was not traced further. ``runs/placed_sq.png`` shows the placed layouts of C8 (left)
+and B1 (right), and ``runs/congestion_sq.png`` C8's route demand on Metal2
+to Metal5 (left to right, top to bottom).
+
+6 Not done
 ==========
 
-No power figure was made at placement; the power of C8's routed layout is
-the sign-off figure of run R31. The bands arrangement was not routed, so it
-has no power figure. B2's placed figures were lost, as section 1 says. No
+The bands arrangement was not routed in detail, so it has no sign-off power.
+B2's placed figures were lost, as section 1 says. No
 attempt changed a macro's orientation, the pin map or the router's layer
 shares, and the C8 arrangement was not tried with other east-column
 heights.
