@@ -398,7 +398,6 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) d160-bench
-	$(MAKE) d160-place
 	$(MAKE) lp-bench
 	$(MAKE) -C $(LP_SRC) fft-delay
 	$(MAKE) fft-delay-proof
