@@ -719,9 +719,9 @@ revision H's two arrangements and run R31 its closure and sign-off.
 |                | distance, which counts reach across a      |            |                                        |                      |
 |                | macro that a wire must go round.           |            |                                        |                      |
 +----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
-| H-10           | A die of up to 1,530 um would keep Activ   | minor      | None. The slot's die is kept, and the  | make density         |
-|                | at 35.0%, at the cost of narrower          |            | integration notes give the fill that   |                      |
-|                | passages.                                  |            | the chip must add.                     |                      |
+| H-10           | A die of up to 1,530 um would keep Activ   | minor      | None. The slot's die is kept, and its  | make density (R32)   |
+|                | at 35.0%, at the cost of narrower          |            | Activ measured 35.17%.                 |                      |
+|                | passages.                                  |            |                                        |                      |
 +----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
 | H-11           | Configuration and reset paths to a distant | minor      | The columns arrangement was built. The | R31 slack            |
 |                | strip lose slack in the bands arrangement. |            | reset recovery and configuration paths |                      |
@@ -740,9 +740,11 @@ revision H's two arrangements and run R31 its closure and sign-off.
 |                | R0 and MX, ``u_acc_hi``'s bit 0 lies 381.7 |            | ``u_acc_lo``, its bit 0 0.6 um from    | accumulator slack    |
 |                | um from ``u_acc_lo``'s bit 31.             |            | ``u_acc_lo``'s bit 31.                 |                      |
 +----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
-| H-15 (DR-H4)   | The block's Activ density falls under the  | minor      | None to the slot. The integration      | make density         |
-|                | kit's 35% global minimum in the larger     |            | notes give the Activ area that the     |                      |
-|                | die.                                       |            | chip's fill must add.                  |                      |
+| H-15 (DR-H4)   | The block's Activ density falls under the  | minor      | None to the slot. The final GDS has    | make density (R32)   |
+|                | kit's 35% global minimum in the larger     |            | 35.17% Activ, 0.17 point above the     |                      |
+|                | die.                                       |            | minimum, and the integration notes     |                      |
+|                |                                            |            | give the area that the chip's fill     |                      |
+|                |                                            |            | must add on every layer.               |                      |
 +----------------+--------------------------------------------+------------+----------------------------------------+----------------------+
 | H-16 (DR-H5)   | The plan named the crossing as the 32-bit  | minor      | The trial measured the route demand    | R30 route demand by  |
 |                | bin power; it is the bit reversal's        |            | through the crossing.                  | window               |

@@ -2373,6 +2373,7 @@ where the tree splits and the route gate follow sections 16.5 and 16.6.
 18.5 Activ density
 ------------------
 
-The block ships without fill. In the larger square die its Activ density
-falls under the kit's global minimum of 35%, which the chip's fill must make
-up in the block's channels and margins (Porirua-DPP Integration Notes).
+The block ships without fill. The plan expected its Activ density under the
+kit's global minimum of 35% in the larger square die. The final layout has
+35.17%, 0.17 point above it, and the chip's fill must raise every metal
+layer over the block (Porirua-DPP Integration Notes, section 10.4).
