@@ -2302,10 +2302,27 @@ into the power unit, then falls through the accumulator between
 classifier, the wind fit, the result FIFO and the AHB slave in the
 south-east, by the east pins.
 
-Four strips where nets pass a macro's end are kept free of cells by soft
-blockages: both sides of ``u_bg_ram``, and east of the ``u_fft_d64`` and
-``u_fft_d32`` pair and of ``u_fft_d128``. The regions and their densities
-after placement are given below (run record R30).
+Four passages where nets pass a macro's end are kept free of cells by soft
+blockages, as given below from the core's corner. The placer leaves them
+to the routes, and the legalizer alone may put a cell there.
+
++------------------------------------------+-----------------------------+-----------------------------+
+| passage                                  | x (um)                      | y (um)                      |
++==========================================+=============================+=============================+
+| east of ``u_bg_ram``                     | 1,398.96 to the east edge   | 831.60 to 950.38            |
++------------------------------------------+-----------------------------+-----------------------------+
+| west of ``u_bg_ram``, where the          | 748.16 to 778.16            | 821.60 to 960.38            |
+| normalizer's outputs pass                |                             |                             |
++------------------------------------------+-----------------------------+-----------------------------+
+| east of ``u_fft_d64`` and ``u_fft_d32``  | 743.07 to 773.07            | 557.00 to 735.00            |
++------------------------------------------+-----------------------------+-----------------------------+
+| east of ``u_fft_d128``                   | 743.07 to 773.07            | 190.34 to 347.00            |
++------------------------------------------+-----------------------------+-----------------------------+
+
+The west macros stand 30.24 um off the core's west edge, which leaves a
+further passage along that edge for the hop from stage 2 to stage 3. The
+regions and their densities after placement are given below (run record
+R30).
 
 +--------------------------+-------------------------------------+---------------+-------------------------+
 | region                   | extent from the core's corner (um)  | free row area | standard-cell density   |
