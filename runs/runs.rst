@@ -48,6 +48,7 @@ R28  d99cd4a  release 1.5    +0.210      +0.560      0.000   +0.108  0         0
 R29  079fc09  G routing      --          --          --      --      --        --   --         --      ``r29_route_passes_g.rst``
 R30  287b802  H placement    +0.743      +1.40       0.000   --      0         --   1,502,538  58,584  ``r30_trial_sq.rst``
 R31  287b802  H sign-off     +0.803      +1.304      0.000   +0.119  0         0    1,573,846  64,065  ``r31_revision_h.rst``
+R32  9438846  release 1.6    +0.210      +0.560      0.000   +0.108  0         0    --         --      ``r32_release.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
@@ -84,4 +85,5 @@ the worst of its seven revisions. R29 routed revision G's released layout
 again to place each routing pass's violations. R30 and R31 are revision H
 in its square die, with revision G's macros. R30's row is its attempt C8 at
 placement, with the overflow of its global route, and the record lists the
-other attempts of both arrangements.
+other attempts of both arrangements. R32 gives the worst of its eight
+revisions.
