@@ -255,7 +255,10 @@ given below.
 No run gave a verdict on a whole macro. The deck matches every leaf cell
 of the macros but RSC_IHPSG13_WLDRVX8, whose nmos it forms one level up,
 and the comparison of a whole array either meets the CDL's subcircuits
-that the layout does not have as cells or does not end.
+that the layout does not have as cells or does not end. For release 1.6 the
+two-port 64-word macro was run again with ``scripts/macro_decks.py`` and
+the same deck (KLayout 0.30.8). Its deep comparison gave the same four
+circuits not matched in 34 s, so the row in ``tb/pending`` stands.
 
 5 Verdict and use
 =================
