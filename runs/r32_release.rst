@@ -85,7 +85,7 @@ add.
 
 ``.ci/run`` passed on clean clones of commit bb52d69 in 31 minutes and of
 commit 2f9a9cc in 26 minutes, under an emptied environment and on a machine
-loaded by this run. Between the two, revision D's placement left CI, which
+loaded by this run, and of commit c70b0f5 in 19 minutes after it. Between the two, revision D's placement left CI, which
 now runs revision H's testbench, coverage, mutants and placement with its
 floorplan, pin-order and fault checks, equivalence and early sign-off.
 
