@@ -77,8 +77,8 @@ registers.
 input is registered at the port in the same cycle, and every output leaves
 from a flop. ``scan_out`` is driven by the chains stitched into the netlist
 and is zero in the RTL. The ADC and mark ports have no handshake. A sample
-with ``adc_valid`` low enters as zero and flags its LOS as missing, and a
-``mark_valid`` strobe lasts one cycle. Their rules are given in
+with ``adc_valid`` low enters as zero and flags its LOS as missing, and each
+cycle with ``mark_valid`` high is one strobe. Their rules are given in
 Porirua-DPP Specification, section 3.
 
 2 AHB-Lite slave
@@ -219,11 +219,12 @@ The base and changed revisions share code 0x01, so software tells them apart
 by writing a nonzero ``HT_LEVEL`` while the block is stopped and reading it
 back. ``ID`` reads its value from the first access after ``rst_fabric_n`` is
 released, whatever the state of the sample domain.
-The registers from ``CTRL`` to ``LOS_MAX_FRAMES``, except ``IRQ_ENABLE``,
-are configuration registers, and their meaning is given in Porirua-DPP
+``CTRL`` and the registers from ``THRESHOLD`` to ``LOS_MAX_FRAMES`` are
+configuration registers, and their meaning is given in Porirua-DPP
 Specification, section 2. A write to a counter clears it whatever the data.
 Counters saturate at 0xFFFF. ``SPECTRUM_MAX`` holds the figure of the last
-run and is valid while ``STATUS.stopped`` is 1.
+run and is valid while ``STATUS.stopped`` is 1. It is valid only after a run
+in which at least two spectra reached the accumulator.
 
 The ``STATUS`` bits are defined as follows.
 
@@ -325,7 +326,7 @@ A wind record has the layout below.
 +----------+-------------------+---------------------------------------------------------+
 | 61:60    |                   | 0                                                       |
 +----------+-------------------+---------------------------------------------------------+
-| 59:48    | n                 | LOS in the fit                                          |
+| 59:48    | n                 | LOS in the revolution's sums, in a no-fit record too    |
 +----------+-------------------+---------------------------------------------------------+
 | 47:32    | u                 | signed, 0 when no fit                                   |
 +----------+-------------------+---------------------------------------------------------+
@@ -448,8 +449,8 @@ memory or resource is given below.
 +------------------------------------+------------------------------------------------------+
 | mark in the first cycle of a frame | that frame is final                                  |
 +------------------------------------+------------------------------------------------------+
-| two marks in one frame             | the second sets azimuth and revolution, mark_error   |
-|                                    | counted once                                         |
+| two or more marks in one frame     | the last sets azimuth and revolution, each after the |
+|                                    | first counts one mark_error                          |
 +------------------------------------+------------------------------------------------------+
 | mark in the frame that reaches     | the LOS ends once, the next LOS takes the mark's     |
 | ``LOS_MAX_FRAMES``                 | azimuth without azimuth_reused                       |

@@ -510,13 +510,14 @@ next start begins a new LOS and a new revolution.
 3.2 LOS boundaries
 ------------------
 
-Marks alone set the LOS boundaries. ``mark_valid`` is a one-cycle strobe. The
-frame whose sample enters at the ports in the strobe's cycle, its last cycle
-included, is the final frame of the current LOS. The next frame starts a new
-LOS with the strobe's ``mark_azimuth``. ``mark_revolution`` on the strobe
-makes the ending LOS revolution_end and the new one revolution_start. A
-second strobe in the same frame replaces the first and raises a mark_error
-event. Marks are ignored while stopped and before stream cycle 0.
+Marks alone set the LOS boundaries. Each cycle with ``mark_valid`` high is
+one strobe. The frame whose sample enters at the ports in the strobe's cycle,
+its last cycle included, is the final frame of the current LOS. The next
+frame starts a new LOS with the strobe's ``mark_azimuth``.
+``mark_revolution`` on the strobe makes the ending LOS revolution_end and the
+new one revolution_start. Each strobe after the first in a frame replaces the
+one before and raises a mark_error event. Marks are ignored while stopped and
+before stream cycle 0.
 
 Every ``adc_*`` and ``mark_*`` input is registered at its port in the same
 cycle, and the two paths reach the frame control with equal latency, so a
@@ -548,11 +549,12 @@ changes only at LOS boundaries. At the accumulator a LOS is skipped when
 last bin of a background final frame whose refresh has not started yet, as
 always happens to the LOS right after a background LOS. A skipped LOS is dropped for its
 whole length, even if the refresh ends meanwhile, and each dropped frame
-raises a dropped_frame event. Background and skipped LOS make no record, do
-not touch the wind sums, and their revolution flags are ignored. Only a
-background LOS that was not skipped starts a refresh. Software that leaves
-background mode can wait for ``STATUS.bg_busy`` to fall before relying on
-the next LOS.
+raises a dropped_frame event. Frames cleared by a stop before they reach the
+accumulator raise no dropped_frame event. Background and skipped LOS make no
+record, do not touch the wind sums, and their revolution flags are ignored.
+Only a background LOS that was not skipped starts a refresh. Software that
+leaves background mode can wait for ``STATUS.bg_busy`` to fall before
+relying on the next LOS.
 
 4 Results
 =========
@@ -565,8 +567,8 @@ wind record, fit or no fit. Background and skipped LOS, and work cleared by a
 stop, make none. The bit layouts are given in Porirua-DPP Interface, section
 5. A LOS record carries the azimuth, the frame count, the centroid and the
 velocity, with the flags no_target (no run found), missing, no_azimuth,
-azimuth_reused and revolution_start. A wind record carries n and u, v and w,
-all zero when there is no fit.
+azimuth_reused and revolution_start. A wind record carries n, and u, v and
+w, which are zero when there is no fit.
 
 4.2 Record timing
 -----------------
@@ -587,6 +589,7 @@ FIFO takes it.
 |           | written                                                      |                 |
 +-----------+--------------------------------------------------------------+-----------------+
 | L_SOLVE   | revolution-end LOS record written, its wind record written   | 300             |
+|           | when the revolution reaches the solver (n >= 3)              |                 |
 +-----------+--------------------------------------------------------------+-----------------+
 
 LOS records come a multiple of N cycles apart, and L_SOLVE is a multiple
@@ -608,10 +611,12 @@ order in which they are written. The rules are these:
   frame.
 * A fit record is written L_SOLVE cycles after its revolution-end LOS record,
   or one cycle later when a LOS record is written in that cycle.
-* A no-fit record is written in the cycle after its revolution-end LOS
-  record when no wind record is pending ahead of it, else in the cycle after
-  the last wind record ahead of it. It too moves one cycle later when a LOS
-  record takes the cycle.
+* The no-fit record of a revolution with n < 3 is written in the cycle after
+  its revolution-end LOS record when no wind record is pending ahead of it,
+  else in the cycle after the last wind record ahead of it. It too moves one
+  cycle later when a LOS record takes the cycle. A revolution with n >= 3
+  reaches the solver, and when its D is below 65536 its no-fit record is
+  written at L_SOLVE, like a fit record.
 * Wind records are written in revolution order. LOS records of the next
   revolution may come between a revolution-end LOS record and its wind
   record.
@@ -628,7 +633,7 @@ following table gives. Counters are 16 bits and saturate.
 | overflow       | a record is written while the FIFO is      | ``OVERFLOW_COUNT``   | 1            |
 |                | full, and is dropped                       |                      |              |
 +----------------+--------------------------------------------+----------------------+--------------+
-| mark_error     | a second mark arrives in one frame         | ``MARK_ERROR_COUNT`` | 3            |
+| mark_error     | a mark follows another in one frame        | ``MARK_ERROR_COUNT`` | 3            |
 +----------------+--------------------------------------------+----------------------+--------------+
 | dropped_frame  | a frame of a skipped LOS is dropped        | ``DROPPED_FRAMES``   | none         |
 +----------------+--------------------------------------------+----------------------+--------------+
@@ -771,8 +776,9 @@ The effect of each reset alone is given in the following table.
 
 After either reset, table accesses get an ERROR response unless ``CTRL.run``
 is 0, no configuration transfer is pending, and the sample side has reported
-stopped since the last change of run was acknowledged. The first frames after
-a start only fill the FFT and bitrev, and are not counted as lost.
+stopped since the last change of run was acknowledged. Frame 0 reaches the
+accumulator L_ACC cycles after stream cycle 0, and the cycles before it are
+not counted as lost.
 
 6.5 Minimum reset length
 ------------------------
@@ -1353,8 +1359,8 @@ activity for power, and prints the figures below.
 |                                  | consecutive spectra at the accumulator, from     |                |
 |                                  | ``SPECTRUM_MAX``                                 |                |
 +----------------------------------+--------------------------------------------------+----------------+
-| ``FIGURE lost_frames N``         | frames that entered after the pipeline filled    | 0              |
-|                                  | and never reached the accumulator                |                |
+| ``FIGURE lost_frames N``         | frames of the reported LOS, frame 0 included,    | 0              |
+|                                  | that never reached the accumulator               |                |
 +----------------------------------+--------------------------------------------------+----------------+
 
 The other runs are listed in the following table with what their cases hold.
@@ -1704,8 +1710,9 @@ access while stopped is clocked through ``tbl_busy``. Frames follow each
 other without a gap while run is 1, and after the last frame the pipeline
 runs on samples with ``adc_valid`` low, so these gates never close while run
 is 1. Data registers without a reset keep their last values while stopped.
-No output depends on them, because the first frames after a start only
-fill the FFT and bitrev (section 2.4) and the first LOS after a start
+No output depends on them, because the FFT output is not valid until frame 0
+has filled its pipeline (section 15.2), the first read of the bitrev buffer
+after a start is discarded (section 2.4), and the first LOS after a start
 overwrites the sums (section 2.6).
 
 15.4 Unit clock gates
