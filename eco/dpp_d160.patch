@@ -2,7 +2,7 @@
 # dpp_d160.patch  Revision D: 160 MHz, ID revision, scan-safe SRAMs
 # ---------------------------------------------------------------------------
 
-diff -ruN a/constraints/dpp_func.sdc b/constraints/dpp_func.sdc
+diff -ruN -x __pycache__ -x '*.pyc' a/constraints/dpp_func.sdc b/constraints/dpp_func.sdc
 --- a/constraints/dpp_func.sdc
 +++ b/constraints/dpp_func.sdc
 @@ -6,7 +6,7 @@
@@ -45,7 +45,7 @@ diff -ruN a/constraints/dpp_func.sdc b/constraints/dpp_func.sdc
 +    # Likewise toward the sample side
 +    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
 +}
-diff -ruN a/constraints/dpp_layout.sdc b/constraints/dpp_layout.sdc
+diff -ruN -x __pycache__ -x '*.pyc' a/constraints/dpp_layout.sdc b/constraints/dpp_layout.sdc
 --- a/constraints/dpp_layout.sdc
 +++ b/constraints/dpp_layout.sdc
 @@ -3,8 +3,9 @@
@@ -69,7 +69,7 @@ diff -ruN a/constraints/dpp_layout.sdc b/constraints/dpp_layout.sdc
 +# that hold repair reaches its tree, and sign-off times the shift budget.
 +set_input_delay {*}$sample -min 0.0 [get_ports scan_en]
 +set_input_delay {*}$fabric -min 0.0 [get_ports scan_en] -add_delay
-diff -ruN a/constraints/dpp_shift.sdc b/constraints/dpp_shift.sdc
+diff -ruN -x __pycache__ -x '*.pyc' a/constraints/dpp_shift.sdc b/constraints/dpp_shift.sdc
 --- a/constraints/dpp_shift.sdc
 +++ b/constraints/dpp_shift.sdc
 @@ -12,9 +12,10 @@
@@ -120,7 +120,7 @@ diff -ruN a/constraints/dpp_shift.sdc b/constraints/dpp_shift.sdc
 -set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
 -# Likewise toward the sample side
 -set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
-diff -ruN a/design.json b/design.json
+diff -ruN -x __pycache__ -x '*.pyc' a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -49,8 +49,8 @@
@@ -148,7 +148,7 @@ diff -ruN a/design.json b/design.json
        "+test=bins",
        "+test=marks",
        "+test=revolutions",
-diff -ruN a/flow/settings.mk b/flow/settings.mk
+diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
 --- a/flow/settings.mk
 +++ b/flow/settings.mk
 @@ -240,3 +240,32 @@
@@ -184,10 +184,10 @@ diff -ruN a/flow/settings.mk b/flow/settings.mk
 +SCAN_CHECK_ARGS     := +bg_ram_off +win_ram_off
 +SCAN_SDF_CHECK_ARGS := +enable_edges=8
 +REVISION_CHECKS     := spare-check outline-check
-diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
 --- a/rtl/dpp.sv
 +++ b/rtl/dpp.sv
-@@ -213,6 +213,7 @@
+@@ -216,6 +216,7 @@
      logic [15:0] win_re;
      logic [15:0] win_im;
      logic        win_ram_en;
@@ -195,7 +195,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
      logic        win_ram_we;
      logic [7:0]  win_ram_addr;
      logic [15:0] win_ram_wdata;
-@@ -252,9 +253,13 @@
+@@ -256,9 +257,13 @@
          .tbl_rdata     (win_tbl_rdata)
      );
  
@@ -210,7 +210,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
          .we    (win_ram_we),
          .addr  (win_ram_addr),
          .wdata (win_ram_wdata),
-diff -ruN a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
 --- a/rtl/dpp_registers.sv
 +++ b/rtl/dpp_registers.sv
 @@ -72,8 +72,8 @@
@@ -224,7 +224,7 @@ diff -ruN a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
  
    logic [9:0] write_addr;
    logic [9:0] read_addr;
-diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
 --- a/tb/dpp_tb.sv
 +++ b/tb/dpp_tb.sv
 @@ -16,7 +16,7 @@
@@ -236,7 +236,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    localparam logic [31:0] ID_VALUE    = {16'h4450, 8'd8, ID_REVISION};
  
    localparam int REGS_MAX     = 2048;
-diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -42,7 +42,7 @@
@@ -248,7 +248,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  order, after writes to ``ID`` and to other registers, and beside its
  neighbouring and unmapped addresses. It uses the vectors of the ahb folder and
  has none of its own. It shares the ahb entry of ``design.json`` because the
-diff -ruN a/tests/xprop/dpp_xprop_tb.sv b/tests/xprop/dpp_xprop_tb.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/xprop/dpp_xprop_tb.sv b/tests/xprop/dpp_xprop_tb.sv
 --- a/tests/xprop/dpp_xprop_tb.sv
 +++ b/tests/xprop/dpp_xprop_tb.sv
 @@ -9,7 +9,7 @@

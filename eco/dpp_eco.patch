@@ -2,7 +2,7 @@
 # dpp_eco.patch  Hard-target level: RTL, bench and run list
 # ---------------------------------------------------------------------------
 
-diff -ruN a/design.json b/design.json
+diff -ruN -x __pycache__ -x '*.pyc' a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -92,7 +92,8 @@
@@ -15,10 +15,10 @@ diff -ruN a/design.json b/design.json
      ]
    },
    "spec": "doc/specification.rst",
-diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
 --- a/rtl/dpp.sv
 +++ b/rtl/dpp.sv
-@@ -82,6 +82,7 @@
+@@ -83,6 +83,7 @@
      logic [15:0] cfg_threshold;
      logic [15:0] cfg_cloud_level;
      logic [7:0]  cfg_min_width;
@@ -26,7 +26,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
      logic [5:0]  cfg_norm_shift;
      logic [15:0] cfg_vel_scale;
      logic [15:0] cfg_gain_h;
-@@ -138,6 +139,7 @@
+@@ -140,6 +141,7 @@
          .cfg_threshold      (cfg_threshold),
          .cfg_cloud_level    (cfg_cloud_level),
          .cfg_min_width      (cfg_min_width),
@@ -34,7 +34,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
          .cfg_norm_shift     (cfg_norm_shift),
          .cfg_vel_scale      (cfg_vel_scale),
          .cfg_gain_h         (cfg_gain_h),
-@@ -505,6 +507,7 @@
+@@ -510,6 +512,7 @@
      logic [15:0] norm_threshold;
      logic [15:0] norm_cloud_level;
      logic [7:0]  norm_min_width;
@@ -42,7 +42,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
      logic        bg_ram_en;
      logic        bg_ram_we;
      logic [7:0]  bg_ram_addr;
-@@ -529,6 +532,7 @@
+@@ -535,6 +538,7 @@
          .cfg_threshold    (cfg_threshold),
          .cfg_cloud_level  (cfg_cloud_level),
          .cfg_min_width    (cfg_min_width),
@@ -50,7 +50,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
          .cfg_norm_shift   (cfg_norm_shift),
          .cfg_bg_shift     (cfg_bg_shift),
          .cfg_bg_alpha     (cfg_bg_alpha),
-@@ -543,6 +547,7 @@
+@@ -549,6 +553,7 @@
          .norm_threshold   (norm_threshold),
          .norm_cloud_level (norm_cloud_level),
          .norm_min_width   (norm_min_width),
@@ -58,7 +58,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
          .bg_ram_en        (bg_ram_en),
          .bg_ram_we        (bg_ram_we),
          .bg_ram_addr      (bg_ram_addr),
-@@ -609,6 +614,7 @@
+@@ -615,6 +620,7 @@
          .cfg_threshold   (norm_threshold),
          .cfg_cloud_level (norm_cloud_level),
          .cfg_min_width   (norm_min_width),
@@ -66,7 +66,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
          .cls_done        (cls_done),
          .cls_found       (cls_found),
          .cls_sum         (cls_sum),
-diff -ruN a/rtl/dpp_classify.sv b/rtl/dpp_classify.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_classify.sv b/rtl/dpp_classify.sv
 --- a/rtl/dpp_classify.sv
 +++ b/rtl/dpp_classify.sv
 @@ -18,6 +18,7 @@
@@ -109,7 +109,7 @@ diff -ruN a/rtl/dpp_classify.sv b/rtl/dpp_classify.sv
          .cloud_level (cloud_level),
          .accept      (accept)
      );
-diff -ruN a/rtl/dpp_classify_accept.sv b/rtl/dpp_classify_accept.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_classify_accept.sv b/rtl/dpp_classify_accept.sv
 --- a/rtl/dpp_classify_accept.sv
 +++ b/rtl/dpp_classify_accept.sv
 @@ -8,12 +8,13 @@
@@ -128,10 +128,10 @@ diff -ruN a/rtl/dpp_classify_accept.sv b/rtl/dpp_classify_accept.sv
                    && (cand_peak <= cloud_level)
                    && (cand_sum > best_sum);
  
-diff -ruN a/rtl/dpp_fabric.sv b/rtl/dpp_fabric.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_fabric.sv b/rtl/dpp_fabric.sv
 --- a/rtl/dpp_fabric.sv
 +++ b/rtl/dpp_fabric.sv
-@@ -37,6 +37,7 @@
+@@ -38,6 +38,7 @@
    output logic [15:0] cfg_threshold,
    output logic [15:0] cfg_cloud_level,
    output logic [7:0]  cfg_min_width,
@@ -139,7 +139,7 @@ diff -ruN a/rtl/dpp_fabric.sv b/rtl/dpp_fabric.sv
    output logic [5:0]  cfg_norm_shift,
    output logic [15:0] cfg_vel_scale,
    output logic [15:0] cfg_gain_h,
-@@ -67,7 +68,7 @@
+@@ -68,7 +69,7 @@
    input  logic [63:0] rec_data
  );
  
@@ -148,7 +148,7 @@ diff -ruN a/rtl/dpp_fabric.sv b/rtl/dpp_fabric.sv
    localparam int COUNT_BITS = 5;
  
    // ===========================================================================
-@@ -142,6 +143,7 @@
+@@ -144,6 +145,7 @@
    logic [15:0]           threshold;
    logic [15:0]           cloud_level;
    logic [7:0]            min_width;
@@ -156,7 +156,7 @@ diff -ruN a/rtl/dpp_fabric.sv b/rtl/dpp_fabric.sv
    logic [5:0]            norm_shift;
    logic [15:0]           vel_scale;
    logic [15:0]           gain_h;
-@@ -212,6 +214,7 @@
+@@ -214,6 +216,7 @@
      .threshold           (threshold),
      .cloud_level         (cloud_level),
      .min_width           (min_width),
@@ -164,7 +164,7 @@ diff -ruN a/rtl/dpp_fabric.sv b/rtl/dpp_fabric.sv
      .norm_shift          (norm_shift),
      .vel_scale           (vel_scale),
      .gain_h              (gain_h),
-@@ -239,7 +242,6 @@
+@@ -241,7 +244,6 @@
    // Configuration
    // ===========================================================================
  
@@ -172,7 +172,7 @@ diff -ruN a/rtl/dpp_fabric.sv b/rtl/dpp_fabric.sv
    dpp_config_transfer #(
      .WIDTH (CFG_BITS)
    ) u_config_transfer (
-@@ -247,12 +249,12 @@
+@@ -249,12 +251,12 @@
      .fabric_link_rst_n (fabric_link_rst_n),
      .scan_en           (scan_en),
      .cfg_write         (cfg_write),
@@ -187,10 +187,10 @@ diff -ruN a/rtl/dpp_fabric.sv b/rtl/dpp_fabric.sv
                           cfg_norm_shift, cfg_min_width, cfg_cloud_level, cfg_threshold, cfg_bg_mode, cfg_run})
    );
  
-diff -ruN a/rtl/dpp_normalize.sv b/rtl/dpp_normalize.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_normalize.sv b/rtl/dpp_normalize.sv
 --- a/rtl/dpp_normalize.sv
 +++ b/rtl/dpp_normalize.sv
-@@ -15,6 +15,7 @@
+@@ -16,6 +16,7 @@
    input  logic [15:0] cfg_threshold,
    input  logic [15:0] cfg_cloud_level,
    input  logic [7:0]  cfg_min_width,
@@ -198,7 +198,7 @@ diff -ruN a/rtl/dpp_normalize.sv b/rtl/dpp_normalize.sv
    input  logic [5:0]  cfg_norm_shift,
    input  logic [5:0]  cfg_bg_shift,
    input  logic [3:0]  cfg_bg_alpha,
-@@ -33,6 +34,7 @@
+@@ -34,6 +35,7 @@
    output logic [15:0] norm_threshold,
    output logic [15:0] norm_cloud_level,
    output logic [7:0]  norm_min_width,
@@ -206,7 +206,7 @@ diff -ruN a/rtl/dpp_normalize.sv b/rtl/dpp_normalize.sv
  
    // Background memory
    output logic        bg_ram_en,
-@@ -105,6 +107,7 @@
+@@ -106,6 +108,7 @@
    logic [15:0] pending_threshold;
    logic [15:0] pending_cloud_level;
    logic [7:0]  pending_min_width;
@@ -214,7 +214,7 @@ diff -ruN a/rtl/dpp_normalize.sv b/rtl/dpp_normalize.sv
    logic [5:0]  pending_shift;
  
    always_ff @(posedge clk) begin
-@@ -112,6 +115,7 @@
+@@ -113,6 +116,7 @@
        pending_threshold   <= cfg_threshold;
        pending_cloud_level <= cfg_cloud_level;
        pending_min_width   <= cfg_min_width;
@@ -222,7 +222,7 @@ diff -ruN a/rtl/dpp_normalize.sv b/rtl/dpp_normalize.sv
        pending_shift       <= cfg_norm_shift;
      end
    end
-@@ -147,6 +151,7 @@
+@@ -148,6 +152,7 @@
        norm_threshold   <= pending_threshold;
        norm_cloud_level <= pending_cloud_level;
        norm_min_width   <= pending_min_width;
@@ -230,7 +230,7 @@ diff -ruN a/rtl/dpp_normalize.sv b/rtl/dpp_normalize.sv
        norm_desc        <= acc_desc;
      end
    end
-diff -ruN a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
 --- a/rtl/dpp_registers.sv
 +++ b/rtl/dpp_registers.sv
 @@ -23,6 +23,7 @@
@@ -270,7 +270,7 @@ diff -ruN a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
        ADDR_NORM_SHIFT:     reg_rdata = {26'd0, write_norm_shift ? reg_wdata[5:0] : norm_shift};
        ADDR_VEL_SCALE:      reg_rdata = {16'd0, write_vel_scale ? reg_wdata[15:0] : vel_scale};
        ADDR_GAIN:           reg_rdata = write_gain ? reg_wdata : {gain_v, gain_h};
-diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
 --- a/tb/dpp_tb.sv
 +++ b/tb/dpp_tb.sv
 @@ -20,6 +20,7 @@
@@ -526,7 +526,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
  
      fabric_cycles(5);
      failures += protocol_errors;
-diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -4,7 +4,10 @@

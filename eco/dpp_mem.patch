@@ -137,7 +137,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
 --- a/rtl/dpp.sv
 +++ b/rtl/dpp.sv
-@@ -365,16 +365,16 @@
+@@ -371,16 +371,16 @@
      logic [7:0]  d128_wr_addr;
      logic [31:0] d128_wr_data;
      logic        d64_rd_en;
@@ -158,7 +158,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
      logic [31:0] d32_wr_data;
  
      dpp_fft #(
-@@ -422,7 +422,7 @@
+@@ -428,7 +428,7 @@
          .wr_data (d128_wr_data)
      );
  
@@ -167,7 +167,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
          .clk     (clk_sample),
          .rd_en   (d64_rd_en),
          .rd_addr (d64_rd_addr),
-@@ -432,7 +432,7 @@
+@@ -438,7 +438,7 @@
          .wr_data (d64_wr_data)
      );
  

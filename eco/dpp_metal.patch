@@ -2,10 +2,22 @@
 # dpp_metal.patch  Revision C: ID revision, scan-safe SRAM, bench
 # ---------------------------------------------------------------------------
 
-diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -84,7 +84,7 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=background",
+-      "+test=ahb",
++      "+test=ahb +id_read",
+       "+test=stall",
+       "+test=reset_sample",
+       "+test=reset_fabric",
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp.sv b/rtl/dpp.sv
 --- a/rtl/dpp.sv
 +++ b/rtl/dpp.sv
-@@ -509,6 +509,7 @@
+@@ -514,6 +514,7 @@
      logic [7:0]  norm_min_width;
      logic [7:0]  norm_ht_level;
      logic        bg_ram_en;
@@ -13,7 +25,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
      logic        bg_ram_we;
      logic [7:0]  bg_ram_addr;
      logic [47:0] bg_ram_wdata;
-@@ -574,9 +575,13 @@
+@@ -580,9 +581,13 @@
          .tbl_rdata        (bg_tbl_rdata)
      );
  
@@ -28,7 +40,7 @@ diff -ruN a/rtl/dpp.sv b/rtl/dpp.sv
          .we    (bg_ram_we),
          .addr  (bg_ram_addr),
          .wdata (bg_ram_wdata),
-diff -ruN a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
 --- a/rtl/dpp_registers.sv
 +++ b/rtl/dpp_registers.sv
 @@ -72,7 +72,8 @@
@@ -41,19 +53,7 @@ diff -ruN a/rtl/dpp_registers.sv b/rtl/dpp_registers.sv
  
    logic [9:0] write_addr;
    logic [9:0] read_addr;
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -84,7 +84,7 @@
-     "plusargs": [
-       "+test=workload",
-       "+test=background",
--      "+test=ahb",
-+      "+test=ahb +id_read",
-       "+test=stall",
-       "+test=reset_sample",
-       "+test=reset_fabric",
-diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
 --- a/tb/dpp_tb.sv
 +++ b/tb/dpp_tb.sv
 @@ -15,6 +15,10 @@
@@ -295,7 +295,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
  
      // ahb: registers after a fabric reset
      if (failures == 0 && test_name == "ahb") begin
-diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -41,6 +41,13 @@

@@ -718,7 +718,7 @@ def frame_control(samples, config):
         marks = [sample for sample in cycles if sample.mark_valid]
         mark_errors += max(0, len(marks) - 1)
         mark = marks[-1] if marks else None
-        final = mark is not None or count == limit
+        final = mark is not None or count >= limit
 
         descriptor = Descriptor(los_first=int(first), los_final=int(final), bg_mode=bg_mode,
                                 missing=missing, no_azimuth=no_azimuth, azimuth_reused=azimuth_reused,

@@ -48,6 +48,7 @@ module dpp #(
     // -----------------------------------------------------------------------
 
     logic        sample_rst_n;
+    logic        sample_rst_sync_n;
     logic [11:0] adc_i_q;
     logic [11:0] adc_q_q;
     logic        adc_valid_q;
@@ -119,6 +120,7 @@ module dpp #(
         .test_mode          (test_mode),
         .scan_en            (scan_en),
         .sample_rst_n       (sample_rst_n),
+        .sample_rst_sync_n  (sample_rst_sync_n),
         .ahb_hsel           (ahb_hsel),
         .ahb_haddr          (ahb_haddr),
         .ahb_htrans         (ahb_htrans),
@@ -184,6 +186,7 @@ module dpp #(
     ) u_frame (
         .clk                (clk_sample),
         .rst_n              (sample_rst_n),
+        .rst_sync_n         (sample_rst_sync_n),
         .cfg_run            (cfg_run),
         .cfg_bg_mode        (cfg_bg_mode),
         .cfg_los_max_frames (cfg_los_max_frames),
@@ -224,6 +227,7 @@ module dpp #(
     ) u_window (
         .clk           (clk_sample),
         .rst_n         (sample_rst_n),
+        .rst_sync_n    (sample_rst_sync_n),
         .clear         (clear),
         .stopped       (sample_stopped),
         .smp_valid     (smp_valid),
@@ -444,6 +448,7 @@ module dpp #(
     ) u_accum (
         .clk              (clk_sample),
         .rst_n            (sample_rst_n),
+        .rst_sync_n       (sample_rst_sync_n),
         .clear            (clear),
         .pwr_valid        (pwr_valid),
         .pwr_first        (pwr_first),
@@ -524,6 +529,7 @@ module dpp #(
     ) u_normalize (
         .clk              (clk_sample),
         .rst_n            (sample_rst_n),
+        .rst_sync_n       (sample_rst_sync_n),
         .clear            (clear),
         .stopped          (sample_stopped),
         .cfg_threshold    (cfg_threshold),

@@ -8,6 +8,7 @@ module dpp_accum #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        clear,
 
   // Power stream
@@ -124,20 +125,26 @@ module dpp_accum #(
   logic [2:0]      start_delay;
   logic            stage_overwrite;
 
+  // The last valid and first flags select u_bg_ram's reads, so they take
+  // the reset on edges
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || clear) begin
+      stage_valid <= '0;
+      stage_first <= '0;
+    end else begin
+      stage_valid <= {stage_valid[2:0], accumulate};
+      stage_first <= {stage_first[2:0], accumulate & pwr_first};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid      <= '0;
-      stage_first      <= '0;
       start_delay      <= '0;
       ev_dropped_frame <= 1'b0;
     end else if (clear) begin
-      stage_valid      <= '0;
-      stage_first      <= '0;
       start_delay      <= '0;
       ev_dropped_frame <= 1'b0;
     end else begin
-      stage_valid      <= {stage_valid[2:0], accumulate};
-      stage_first      <= {stage_first[2:0], accumulate & pwr_first};
       start_delay      <= {start_delay[1:0], frame_start};
       ev_dropped_frame <= frame_start & skip;
     end

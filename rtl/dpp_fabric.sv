@@ -15,6 +15,7 @@ module dpp_fabric #(
   input  logic        test_mode,
   input  logic        scan_en,
   output logic        sample_rst_n,
+  output logic        sample_rst_sync_n,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -90,10 +91,11 @@ module dpp_fabric #(
   end
 
   dpp_reset_sync u_sample_reset (
-    .clk       (clk_sample),
-    .rst_in_n  (rst_sample_n),
-    .test_mode (test_mode),
-    .rst_out_n (sample_rst_n)
+    .clk        (clk_sample),
+    .rst_in_n   (rst_sample_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (sample_rst_n),
+    .rst_sync_n (sample_rst_sync_n)
   );
 
   dpp_link_reset u_sample_link_reset (

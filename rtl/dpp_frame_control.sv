@@ -8,6 +8,7 @@ module dpp_frame_control #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_sync_n,
 
   // Configuration shadows
   input  logic            cfg_run,
@@ -144,7 +145,10 @@ module dpp_frame_control #(
   logic        missing_now;
 
   assign frame_los_first = streaming ? los_first_next : 1'b1;
-  assign limit_hit       = (los_frames == cfg_los_max_frames) | (los_frames == 14'd0);
+  // A limit lowered below the count of the LOS in progress ends it with the
+  // frame in progress. A count of 0 is the 16,384th frame.
+  assign limit_hit       = (cfg_los_max_frames != 14'd0 && los_frames >= cfg_los_max_frames)
+                         | (los_frames == 14'd0);
   assign los_final       = mark_any | limit_hit;
   assign missing_now     = los_missing | ~adc_valid;
 
@@ -242,8 +246,8 @@ module dpp_frame_control #(
   // Sample stream
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       smp_valid <= 1'b0;
       smp_first <= 1'b0;
     end else begin

@@ -8,6 +8,7 @@ module dpp_normalize #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        clear,
   input  logic        stopped,
 
@@ -85,8 +86,8 @@ module dpp_normalize #(
   assign refresh_start = acc_valid & (&bin) & acc_desc[LOS_FINAL] & acc_desc[BG_MODE]
                        & ~clear & ~refresh_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       selected_held <= 1'b0;
       bin_next      <= '0;
     end else if (clear) begin
@@ -243,8 +244,10 @@ module dpp_normalize #(
 
   assign refresh_last = &refresh_bin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The sequencer drives the memory's address and enables, so it takes the
+  // reset on edges. A write that is due completes with its own entry.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       refresh_state <= REFRESH_IDLE;
       refresh_busy  <= 1'b0;
       refresh_bin   <= '0;
@@ -340,14 +343,21 @@ module dpp_normalize #(
 
   assign table_request = tbl_req & tbl_sel;
 
+  // The memory's enables follow table_access, so it takes the reset on edges
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      table_access <= 1'b0;
+    end else begin
+      table_access <= table_request & stopped;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_access <= 1'b0;
       table_read   <= 1'b0;
       tbl_done     <= 1'b0;
       tbl_error    <= 1'b0;
     end else begin
-      table_access <= table_request & stopped;
       table_read   <= table_access;
       tbl_done     <= table_read | (table_request & ~stopped);
       tbl_error    <= table_request & ~stopped;

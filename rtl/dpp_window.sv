@@ -8,6 +8,7 @@ module dpp_window #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_sync_n,
   input  logic            clear,
   input  logic            stopped,
 
@@ -52,14 +53,21 @@ module dpp_window #(
 
   assign table_request = tbl_req & ~tbl_sel;
 
+  // The memory's enables follow table_access, so it takes the reset on edges
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      table_access <= 1'b0;
+    end else begin
+      table_access <= table_request & stopped;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_access <= 1'b0;
       table_read   <= 1'b0;
       tbl_done     <= 1'b0;
       tbl_error    <= 1'b0;
     end else begin
-      table_access <= table_request & stopped;
       table_read   <= table_access;
       tbl_done     <= table_read | (table_request & ~stopped);
       tbl_error    <= table_request & ~stopped;
