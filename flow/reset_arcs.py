@@ -59,7 +59,7 @@ def main():
     parser.add_argument("--pin", required=True)
     parser.add_argument("--arc", action="append", required=True, metavar="CLOCK:EXPECTED:SHIFT",
                         help="related clock pin, the arc's value at zero slews before the change, "
-                             "and the clock arrival to add, in ns")
+                             "and the value to add, in ns")
     parser.add_argument("--tolerance", type=float, default=0.001, help="ns")
     args = parser.parse_args()
 

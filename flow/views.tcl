@@ -52,9 +52,10 @@ write_timing_model -library_name ${::env(TOP)}_$corner -cell_name $::env(TOP) ${
 
 # The model counts the setup arcs of rst_sample_n from the clock pin, so
 # they take off the capturing register's clock arrival, which the block's
-# bound with -ignore_clock_latency does not. That arrival is added back to
-# every value of those arcs. The script fails unless each arc still reads
-# the figure of the block's worst path to that clock.
+# bound with -ignore_clock_latency does not. Each arc is raised by the
+# difference between the block's largest need on the paths to that clock
+# and the largest need less arrival, which is what the model holds. The
+# script fails unless each arc still reads that largest need less arrival.
 set reset_arcs {}
 foreach end [find_timing_paths -from [get_ports rst_sample_n] -path_delay max \
         -group_path_count 10000 -endpoint_path_count 2] {
@@ -64,15 +65,19 @@ foreach end [find_timing_paths -from [get_ports rst_sample_n] -path_delay max \
     set clock_pin [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
     set need [expr {([$end data_arrival_time] + [$end margin]) * 1e9}]
     set arrival [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e9}]
-    if {![dict exists $reset_arcs $clock_pin] || $need > [lindex [dict get $reset_arcs $clock_pin] 0]} {
-        dict set reset_arcs $clock_pin [list $need $arrival]
+    set modelled [expr {$need - $arrival}]
+    if {[dict exists $reset_arcs $clock_pin]} {
+        lassign [dict get $reset_arcs $clock_pin] need_max modelled_max
+        set need [expr {max($need, $need_max)}]
+        set modelled [expr {max($modelled, $modelled_max)}]
     }
+    dict set reset_arcs $clock_pin [list $need $modelled]
 }
 
 set arc_arguments {}
 dict for {clock_pin figures} $reset_arcs {
-    lassign $figures need arrival
-    lappend arc_arguments --arc [format "%s:%.5f:%.5f" $clock_pin [expr {$need - $arrival}] $arrival]
+    lassign $figures need modelled
+    lappend arc_arguments --arc [format "%s:%.5f:%.5f" $clock_pin $modelled [expr {$need - $modelled}]]
 }
 puts [exec $::env(PYTHON) $::env(FLOW_DIR)/reset_arcs.py --lib ${stem}_$corner.lib --pin rst_sample_n \
     {*}$arc_arguments]
