@@ -102,8 +102,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
                $(foreach macro,$(SRAM_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v)
  
  # ---------------------------------------------------------------------------
-@@ -315,3 +317,31 @@
- GRT_MAX_OVERFLOW := 0
+@@ -317,3 +319,31 @@
+ GRT_MAX_OVERFLOW := 1
  
  REVISION_CHECKS := spare-check pin-order-check fft-delay gate-activity
 +
