@@ -248,6 +248,25 @@ define gate_activity_closed_fault_command
 endef
 
 # ---------------------------------------------------------------------------
+# Single-port SRAM input hold after the clock edge
+# ---------------------------------------------------------------------------
+
+SRAM_HOLD_BENCH = tb/dpp_tb_protocol.sv tb/dpp_tb.sv tests/sram_hold/dpp_sram_hold.sv
+
+# Runs the testbench with plusargs $(3) in folder $(1) on the design files
+# $(2), with the hold checker bound into both single-port SRAM wrappers. The
+# run passes on exit code 0 with the testbench's PASS line. One shell
+# command, so that a loop can run it for every run of the testbench.
+define sram_hold_command
+( rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath tests) $(1)/tests && cd $(1) \
+	&& { $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top dpp_tb \
+	$(SIM_MODELS) $(abspath $(2) $(SRAM_HOLD_BENCH)) $(3) > sim.log 2>&1; echo $$? > exit_code; } \
+	&& grep -m 20 "inside its" sim.log; \
+	if [ "$$(cat exit_code)" = 0 ] && grep -q "^BENCH PASS" sim.log; then echo "sram-hold $(3): PASS"; \
+	else grep -m 10 "error: " sim.log; echo "sram-hold $(3): FAIL"; exit 1; fi )
+endef
+
+# ---------------------------------------------------------------------------
 # Global route overflow
 # ---------------------------------------------------------------------------
 
