@@ -14,6 +14,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 .PHONY: all cases bench mutants coverage eco-src eco-bench metal-src metal-bench d160-src d160-bench d160-place
 .PHONY: lp-src lp-bench lp-place fft-delay fft-delay-fault fft-delay-proof gate-activity gate-activity-fault
+.PHONY: sram-hold
 .PHONY: small-src small-bench small-place mem-src mem-bench mem-place sq-src sq-bench sq-place
 .PHONY: early ci signoff record layouts-base-eco-metal layouts-d160-lp layouts-small layouts-mem layouts-sq
 .PHONY: drc-full density clean help
@@ -24,6 +25,7 @@ all: place
 help:
 	@echo "cases     regenerate the bench vectors from the reference model"
 	@echo "bench     run the testbench through the sign-off command"
+	@echo "sram-hold every testbench run with the single-port SRAM hold checker bound in"
 	@echo "fft-delay revision E's gated-row FFT delays against the shift register, and a faulty copy"
 	@echo "fft-delay-proof  the same rows proven equal to the shift register, and the faulty copy"
 	@echo "gate-activity  revision E's clock gate enables against their units' activity, and two faulty copies"
@@ -65,6 +67,18 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# Every run of the testbench, at the first clock's period as the sign-off
+# command gives it, with the single-port SRAM hold checker bound in
+SRAM_HOLD_DIR    := $(BUILD)/sram_hold
+SRAM_HOLD_RUNS   := $(shell $(PYTHON) -c "import json; print(len(json.load(open('design.json'))['bench']['plusargs']))")
+SRAM_HOLD_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+sram-hold:
+	@status=0; for index in $$(seq 0 $$(($(SRAM_HOLD_RUNS) - 1))); do \
+		args=$$($(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['plusargs'][$$index])"); \
+		$(call sram_hold_command,$(SRAM_HOLD_DIR)/run$$index,$(RTL_FILES),$$args +period_ns=$(SRAM_HOLD_PERIOD)) || status=1; \
+	done; exit $$status
 
 # One plan whatever the samples' order and the sort's order among ties
 spare-plan-test:
@@ -383,14 +397,16 @@ include flow/flow.mk
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The power breakdown's test, the bench, its mutants and coverage, the
-# benches of the later revisions, then the flow through placement with its
-# checks, equivalence of the placed netlist and the early sign-off.
+# The power breakdown's test, the bench, its mutants and coverage, its runs
+# with the SRAM hold checker, the benches of the later revisions, then the
+# flow through placement with its checks, equivalence of the placed netlist
+# and the early sign-off.
 ci:
 	$(MAKE) power-test
 	$(MAKE) spare-plan-test
 	$(MAKE) build-lock-test
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) sram-hold
 	$(MAKE) eco-bench
 	$(MAKE) metal-bench
 	$(MAKE) xprop
@@ -402,9 +418,11 @@ ci:
 	$(MAKE) -C $(LP_SRC) fft-delay
 	$(MAKE) fft-delay-proof
 	$(MAKE) -C $(LP_SRC) gate-activity
+	$(MAKE) -C $(LP_SRC) sram-hold
 	$(MAKE) mem-bench
 	$(MAKE) mem-place
 	$(MAKE) sq-bench
+	$(MAKE) -C $(SQ_SRC) sram-hold
 	$(MAKE) sq-place
 
 # ---------------------------------------------------------------------------

@@ -596,6 +596,14 @@ module dpp_tb;
   localparam int MARK_SECOND = 50;
   localparam int BURST_END   = 100;
 
+  // generated samples: a tone with noise, and at most one mark
+  bit          stream_generated  = 0;
+  real         tone_amplitude    = 0.0;
+  int          tone_bin          = 0;
+  int          noise_span        = 0;
+  int          generated_mark    = -1;
+  logic [11:0] generated_azimuth = '0;
+
   task automatic drive_sample(input logic [38:0] word);
     mark_valid      = word[38];
     mark_revolution = word[37];
@@ -622,6 +630,7 @@ module dpp_tb;
         if (index == stream_length || stream_halt) break;
         if (stream_burst > 0) drive_sample({index >= MARK_FIRST && index < MARK_FIRST + stream_burst, 1'b0, 12'h2D2, 1'b1, 24'h0});
         else if (stream_marks_only) drive_sample({index == MARK_FIRST || index == MARK_SECOND, 1'b0, 12'h5A5, 1'b1, 24'h0});
+        else if (stream_generated) drive_sample(generated_word(index));
         else drive_sample(stim_words[index + 1]);
       end
       drive_sample('0);
@@ -1346,6 +1355,371 @@ module dpp_tb;
   endtask
 
   // =========================================================================
+  // Generated samples
+  // =========================================================================
+
+  function automatic logic [38:0] generated_word(input int index);
+    real phase    = 2.0 * 3.141592653589793 * real'(tone_bin) * real'(index % fft_points) / real'(fft_points);
+    int  sample_i = int'(tone_amplitude * $cos(phase)) + int'($urandom_range(2 * noise_span)) - noise_span;
+    int  sample_q = int'(tone_amplitude * $sin(phase)) + int'($urandom_range(2 * noise_span)) - noise_span;
+    return {index == generated_mark, 1'b0, generated_azimuth, 1'b1, 12'(sample_i), 12'(sample_q)};
+  endfunction
+
+  function automatic int cycle_since(input real origin);
+    return int'($floor(($realtime - origin) / period_sample));
+  endfunction
+
+  function automatic int frames_of(input int field);
+    return (field == 0) ? 16384 : field;
+  endfunction
+
+  // =========================================================================
+  // Frame limit written during a LOS (marks run)
+  // =========================================================================
+
+  localparam int LIMIT_WRITES_MAX  = 2;
+  localparam int CONFIG_CYCLES_MAX = 24;
+  localparam int LIMIT_MARK_CYCLE  = 7;
+  localparam int LIMIT_RECORD_WAIT = 6;
+
+  string limit_name;
+  int    limit_initial;
+  int    limit_mark;
+  int    limit_count;
+  int    limit_value   [LIMIT_WRITES_MAX];
+  int    limit_cycle   [LIMIT_WRITES_MAX];
+  int    limit_written [LIMIT_WRITES_MAX];
+  int    limit_taken   [LIMIT_WRITES_MAX];
+  int    limit_ends    [$];
+
+  // Last frames with which the LOS from frame first may end. It keeps the
+  // value in force at its first sample, or takes a value whose word arrives
+  // while it runs: a value above the count moves its end, and a value that
+  // the count has already reached ends the frame in progress. A word that
+  // may arrive as the LOS begins gives it either value. The mark ends the
+  // LOS in its own frame.
+  function automatic void find_limit_ends(input int first);
+    int start_cycle = first * fft_points;
+    int value       = limit_initial;
+    int values [$];
+
+    limit_ends.delete();
+    for (int write = 0; write < limit_count; write++)
+      if (limit_taken[write] < start_cycle) value = limit_value[write];
+    values.push_back(value);
+    for (int write = 0; write < limit_count; write++)
+      if (limit_written[write] <= start_cycle && limit_taken[write] >= start_cycle) values.push_back(limit_value[write]);
+
+    foreach (values[index]) begin
+      int last = first + frames_of(values[index]) - 1;
+      limit_ends.push_back(last);
+      for (int write = 0; write < limit_count; write++) begin
+        int limit = frames_of(limit_value[write]);
+        if (limit_written[write] <= start_cycle || limit_written[write] / fft_points > last) continue;
+        for (int frame = limit_written[write] / fft_points; frame <= limit_taken[write] / fft_points && frame <= last; frame++)
+          limit_ends.push_back((limit >= frame - first + 1) ? first + limit - 1 : frame);
+      end
+    end
+
+    foreach (limit_ends[index])
+      if (first <= limit_mark && limit_ends[index] > limit_mark) limit_ends[index] = limit_mark;
+  endfunction
+
+  // Every LOS record up to the mark, against the ends allowed. Until the
+  // mark every LOS ends at the limit, so all but the first reuse its
+  // azimuth, which is 0 with no_azimuth set.
+  task automatic check_limit_records(input int base);
+    int first   = 0;
+    int records = 0;
+
+    for (int index = base; index < received_data.size() && first <= limit_mark; index++) begin
+      logic [63:0] word     = received_data[index];
+      int          frames   = frames_of(int'(word[44:31]));
+      int          lengths [$];
+      string       expected = "";
+      bit          allowed  = 0;
+
+      if (word[63:62] != 2'b01) begin
+        fail($sformatf("%s: record %016h where a LOS record was due", limit_name, word));
+        return;
+      end
+      find_limit_ends(first);
+      foreach (limit_ends[option]) begin
+        int length = limit_ends[option] - first + 1;
+        allowed |= (length == frames);
+        if (length inside {lengths}) continue;
+        lengths.push_back(length);
+        expected = (expected == "") ? $sformatf("%0d", length) : $sformatf("%s or %0d", expected, length);
+      end
+      if (!allowed)
+        fail($sformatf("%s: LOS from frame %0d has %0d frames, expected %s (record %016h)", limit_name, first, frames, expected, word));
+      if (word[61] !== (first == 0) || word[60] !== (first > 0) || word[59] !== 1'b1 || word[56:45] !== 12'h0)
+        fail($sformatf("%s: LOS from frame %0d has the flags or azimuth of record %016h", limit_name, first, word));
+      first += frames;
+      records++;
+    end
+    if (first != limit_mark + 1)
+      fail($sformatf("%s: LOS records reach frame %0d, and the mark ends frame %0d", limit_name, first - 1, limit_mark));
+    note($sformatf("%s, %0d LOS", limit_name, records));
+  endtask
+
+  task automatic limit_case();
+    logic [31:0] status;
+    real         origin;
+    real         written;
+    int          base;
+    int          covered = 0;
+
+    wait_table_ready({limit_name, ": before the start"});
+    reg_write(ADDR_LOS_MAX_FRAMES, 32'(limit_initial));
+    ctrl_value = 32'h1;
+    reg_write(ADDR_CTRL, ctrl_value);
+    wait_status(LINK_UP | CFG_PENDING, LINK_UP, 200, {limit_name, ": start"});
+    base = received_data.size();
+
+    stream_generated = 1;
+    generated_mark   = limit_mark * fft_points + LIMIT_MARK_CYCLE;
+    start_stream((limit_mark + 1) * fft_points, 0);
+    wait (stream_origin_valid);
+    origin = stream_origin;
+
+    // each write, with cfg_pending cleared within its bound
+    for (int write = 0; write < limit_count; write++) begin
+      wait_stream_cycle(limit_cycle[write], 0.0);
+      limit_written[write] = cycle_since(origin);
+      reg_write(ADDR_LOS_MAX_FRAMES, 32'(limit_value[write]));
+      written = $realtime;
+      do reg_read(ADDR_STATUS, status);
+      while ((status & CFG_PENDING) != 0 && $realtime < written + (CONFIG_CYCLES_MAX + 3) * FABRIC_PERIOD);
+      if ((status & CFG_PENDING) != 0)
+        fail($sformatf("%s: STATUS.cfg_pending still 1 %0d clk_fabric cycles after a write", limit_name, CONFIG_CYCLES_MAX + 3));
+      limit_taken[write] = cycle_since(origin);
+    end
+
+    // records up to the mark's LOS, then the stop
+    while (covered <= limit_mark && cycle_since(origin) < (limit_mark + LIMIT_RECORD_WAIT) * fft_points) begin
+      @(posedge clk_fabric);
+      covered = 0;
+      for (int index = base; index < received_data.size(); index++) covered += frames_of(int'(received_data[index][44:31]));
+    end
+    wait (!stream_busy);
+    stream_generated = 0;
+    generated_mark   = -1;
+    stop_run();
+    check_limit_records(base);
+  endtask
+
+  // Porirua-DPP Interface, section 8.1: LOS_MAX_FRAMES applies to every LOS
+  // that begins after its word arrives, and either value to the LOS in
+  // progress. Porirua-DPP Specification, section 3.2: a LOS whose frame
+  // count reaches the limit ends with that frame. The first case lowers the
+  // limit below the count of the LOS in progress, the second lowers it in a
+  // later frame and then raises it.
+  task automatic limit_updates();
+    wait_table_ready("before the frame limit cases");
+    reg_write(ADDR_THRESHOLD, 32'd2000);
+    reg_write(ADDR_CLOUD_LEVEL, 32'd65000);
+    reg_write(ADDR_CLASSIFY, 32'd2);
+    reg_write(ADDR_NORM_SHIFT, 32'd18);
+    tone_amplitude = 40.0;
+    tone_bin       = 20;
+    noise_span     = 100;
+
+    limit_name     = "limit 6 lowered to 3 in frame 4";
+    limit_initial    = 6;
+    limit_mark     = 30;
+    limit_count    = 1;
+    limit_value[0] = 3;
+    limit_cycle[0] = 4 * fft_points + 60;
+    limit_case();
+
+    limit_name     = "limit 12 lowered to 4 in frame 8, raised to 7 in frame 22";
+    limit_initial    = 12;
+    limit_mark     = 40;
+    limit_count    = 2;
+    limit_value[0] = 4;
+    limit_cycle[0] = 8 * fft_points + 100;
+    limit_value[1] = 7;
+    limit_cycle[1] = 22 * fft_points + 80;
+    limit_case();
+  endtask
+
+  // =========================================================================
+  // Sample resets at table writes (reset_sample run)
+  // =========================================================================
+
+  localparam int  WINDOW_ENTRY       = 'h5A;
+  localparam int  WINDOW_FIRST_EDGE  = 5;
+  localparam int  WINDOW_LAST_EDGE   = 40;
+  localparam real EDGE_TO_RESET      = 0.3;
+  localparam int  ACCUMULATOR_CYCLES = 536;
+  localparam int  REFRESH_DELAY      = 5;
+  localparam int  REFRESH_BIN_CYCLES = 24;
+  localparam int  REFRESH_SWEEP      = 2;
+
+  logic [15:0] window_read     [TABLE_MAX];
+  logic [47:0] background_read [TABLE_MAX];
+
+  task automatic load_distinct_tables();
+    for (int entry = 0; entry < TABLE_MAX; entry++) begin
+      table_write(ADDR_WINDOW + 12'(entry * 4), 32'(16'h3000 + 16'(entry * 41)));
+      table_write(ADDR_BACKGROUND + 12'(entry * 8 + 4), 32'(16'h8000 + 16'(entry * 53)));
+      table_write(ADDR_BACKGROUND + 12'(entry * 8), 32'd40000 + 32'(entry * 97));
+    end
+  endtask
+
+  // window, B and R of two entries in each pipelined sequence
+  task automatic read_tables();
+    for (int entry = 0; entry < TABLE_MAX; entry += 2) begin
+      op_count = 6;
+      for (int pair = 0; pair < 2; pair++) begin
+        op_set(3 * pair, OP_READ, ADDR_WINDOW + 12'((entry + pair) * 4), '0);
+        op_set(3 * pair + 1, OP_READ, ADDR_BACKGROUND + 12'((entry + pair) * 8), '0);
+        op_set(3 * pair + 2, OP_READ, ADDR_BACKGROUND + 12'((entry + pair) * 8 + 4), '0);
+      end
+      bus_transfer(0);
+      for (int index = 0; index < op_count; index++)
+        if (!op_done[index] || op_error[index]) fail($sformatf("table read of 0x%03h refused", op_addr[index]));
+      for (int pair = 0; pair < 2; pair++) begin
+        window_read[entry + pair]            = op_rdata[3 * pair][15:0];
+        background_read[entry + pair][47:16] = op_rdata[3 * pair + 1];
+        background_read[entry + pair][15:0]  = op_rdata[3 * pair + 2][15:0];
+      end
+    end
+  endtask
+
+  // Porirua-DPP Specification, section 2.10, with zero sums and BG_ALPHA 1
+  function automatic logic [47:0] refreshed_word(input logic [47:0] word);
+    logic [31:0] level    = word[47:16] - (word[47:16] >> 1);
+    logic [31:0] quotient = (level == 0) ? 32'd65535 : 32'h0100_0000 / level;
+    return {level, (quotient > 32'd65535) ? 16'hFFFF : quotient[15:0]};
+  endfunction
+
+  // Porirua-DPP Interface, sections 4 and 8.2, and Porirua-DPP Integration
+  // Notes, section 5: the tables are kept through rst_sample_n, a write that
+  // the reset meets may or may not reach the memory, and no write is made
+  // that was not requested. rst_sample_n falls 0.3 ns after one clk_sample
+  // edge more in each step, counted from the start of a write to window
+  // entry 0x5A, until the write is answered OKAY before the reset. One step
+  // falls just after the edge at which the window unit writes the entry.
+  task automatic window_write_resets();
+    int made    = -1;
+    int granted = -1;
+
+    for (int edge_count = WINDOW_FIRST_EDGE; edge_count <= WINDOW_LAST_EDGE && granted < 0; edge_count++) begin
+      logic [15:0] value = 16'hC000 + 16'(edge_count);
+      bit          okay;
+      int          wrong = 0;
+
+      // the write, and the reset some edges into it
+      wait_table_ready("before a window write reset");
+      @(posedge clk_fabric);
+      #(DRIVE_DELAY);
+      op_count = 1;
+      op_set(0, OP_WRITE, ADDR_WINDOW + 12'(WINDOW_ENTRY * 4), {16'h0, value});
+      fork
+        bus_transfer(1);
+        begin
+          repeat (edge_count) @(posedge clk_sample);
+          #(EDGE_TO_RESET);
+          reset_pulse(1, 0);
+        end
+      join
+      okay = op_done[0] && !op_error[0];
+
+      // every entry as before, but the one written
+      wait_table_ready("after a window write reset");
+      read_tables();
+      for (int entry = 0; entry < TABLE_MAX; entry++) begin
+        bit kept    = (window_read[entry] === window_shadow[entry]) && !(entry == WINDOW_ENTRY && okay);
+        bit written = (entry == WINDOW_ENTRY) && (window_read[entry] === value);
+        if ((!kept && !written) || background_read[entry] !== background_shadow[entry]) begin
+          if (wrong < 5)
+            fail($sformatf("entry %0d reads window 0x%04h and background 0x%012h after a reset %0d edges into a window write, expected 0x%04h and 0x%012h",
+                           entry, window_read[entry], background_read[entry], edge_count, window_shadow[entry], background_shadow[entry]));
+          wrong++;
+        end
+      end
+      if (window_read[WINDOW_ENTRY] === value) begin
+        if (made < 0) made = edge_count;
+        window_shadow[WINDOW_ENTRY] = value;
+      end
+      if (okay) granted = edge_count;
+    end
+
+    if (granted < 0) fail($sformatf("window write not answered OKAY with the reset %0d edges after its start", WINDOW_LAST_EDGE));
+    else if (made == WINDOW_FIRST_EDGE) fail("window write made before the first reset of the sweep");
+    else note($sformatf("window write reset at edges %0d to %0d, made from edge %0d", WINDOW_FIRST_EDGE, granted, made));
+  endtask
+
+  // The same rules for a background refresh that a sample reset cuts in the
+  // middle of the table. Frame 0 is a background LOS of its own, and the
+  // block is stopped while its refresh runs. The refresh folds zero sums
+  // with BG_ALPHA 1, so each entry that it writes takes a value known from
+  // the one before. Porirua-DPP Specification, sections 2.10 and 4.2, end
+  // the refresh of entry n at stream cycle L_ACC + N - 1 + 5 + 24 (n + 1).
+  // The resets fall 0.3 ns after that edge for entry N/2 and after the two
+  // edges either side of it, which take in the edge of its write.
+  task automatic refresh_resets();
+    int target = ACCUMULATOR_CYCLES + fft_points - 1 + REFRESH_DELAY + REFRESH_BIN_CYCLES * (fft_points / 2 + 1);
+    int fewest = TABLE_MAX;
+    int most   = 0;
+
+    wait_table_ready("before the refresh resets");
+    reg_write(ADDR_LOS_MAX_FRAMES, 32'd1);
+    reg_write(ADDR_BG_CONFIG, 32'h0000_0100);
+    tone_amplitude = 0.0;
+    noise_span     = 0;
+
+    for (int offset = -REFRESH_SWEEP; offset <= REFRESH_SWEEP; offset++) begin
+      int refreshed = 0;
+      int wrong     = 0;
+
+      // background LOS in frame 0, stopped while its refresh runs
+      ctrl_value = 32'h3;
+      reg_write(ADDR_CTRL, ctrl_value);
+      wait_status(LINK_UP | CFG_PENDING, LINK_UP, 200, "start of a background LOS");
+      stream_generated = 1;
+      start_stream(2 * fft_points, 0);
+      wait_status(BG_BUSY, BG_BUSY, 4000, "refresh before a reset");
+      ctrl_value = 32'h0;
+      reg_write(ADDR_CTRL, ctrl_value);
+      if (cycle_since(stream_origin) >= target + offset) fail("refresh reset: the stop came after the write to be met");
+      wait_stream_cycle(target + offset, EDGE_TO_RESET);
+      reset_pulse(1, 0);
+      wait (!stream_busy);
+      stream_generated = 0;
+
+      // refreshed entries from entry 0, the rest as before
+      wait_table_ready("after a refresh reset");
+      read_tables();
+      while (refreshed < fft_points && background_read[refreshed] === refreshed_word(background_shadow[refreshed])) refreshed++;
+      for (int entry = 0; entry < TABLE_MAX; entry++) begin
+        if ((entry >= refreshed && background_read[entry] !== background_shadow[entry]) || window_read[entry] !== window_shadow[entry]) begin
+          if (wrong < 5)
+            fail($sformatf("entry %0d reads window 0x%04h and background 0x%012h after a reset in a refresh that wrote entries 0 to %0d, expected 0x%04h and 0x%012h",
+                           entry, window_read[entry], background_read[entry], refreshed - 1, window_shadow[entry], background_shadow[entry]));
+          wrong++;
+        end
+        background_shadow[entry] = background_read[entry];
+      end
+      if (refreshed < fewest) fewest = refreshed;
+      if (refreshed > most) most = refreshed;
+    end
+
+    if (fewest < fft_points / 2 || most > fft_points / 2 + 1)
+      fail($sformatf("refresh resets cut the table after %0d to %0d entries, not at entry %0d", fewest, most, fft_points / 2));
+    else note($sformatf("refresh reset after %0d to %0d entries", fewest, most));
+  endtask
+
+  task automatic table_resets();
+    wait_table_ready("before the table resets");
+    load_distinct_tables();
+    window_write_resets();
+    refresh_resets();
+  endtask
+
+  // =========================================================================
   // Run results
   // =========================================================================
 
@@ -1543,6 +1917,8 @@ module dpp_tb;
       check_counters();
       if (test_name == "workload") report_workload();
       if (test_name == "background") check_background_table();
+      if (test_name == "marks") limit_updates();
+      if (test_name == "reset_sample") table_resets();
       if (test_name == "ahb") check_mark_interrupt();
       if (test_name == "ahb") mark_burst_while_paused();
     end
