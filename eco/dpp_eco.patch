@@ -327,7 +327,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      // the first CTRL write with run set starts the stream
      start_write = 0;
      ctrl_value  = '0;
-@@ -792,7 +804,7 @@
+@@ -801,7 +813,7 @@
        32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
    localparam logic [31:0] REGISTER_MASK [REGISTERS] = '{
        32'h0000_0002, 32'h0, 32'h0, 32'h0000_000F, 32'h0000_FFFF, 32'h0000_FFFF,
@@ -336,7 +336,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
        32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
  
    localparam int RESERVED = 6;
-@@ -1159,25 +1171,42 @@
+@@ -1168,25 +1180,42 @@
    real case_origin;
    int  case_base;
  
@@ -391,7 +391,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      wait_status(LINK_UP | CFG_PENDING, LINK_UP, 200, "start");
  
      // CTRL writes after the start land in the first LOS
-@@ -1189,6 +1218,7 @@
+@@ -1198,6 +1227,7 @@
        reg_write(regs_words[index][43:32], regs_words[index][31:0]);
        if (regs_words[index][43:32] == ADDR_CTRL) ctrl_value = regs_words[index][31:0];
      end
@@ -399,7 +399,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
  
      // ahb: first record held
      if (test_name == "ahb") begin
-@@ -1236,7 +1266,7 @@
+@@ -1245,7 +1275,7 @@
      check_quiet(100, "after the stop");
    endtask
  
@@ -408,7 +408,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      int received = received_data.size() - case_base;
      int matched  = 0;
      int in_time  = 0;
-@@ -1251,7 +1281,7 @@
+@@ -1260,7 +1290,7 @@
        end
        in_time += int'(arrival_in_window(case_base + index, index, case_origin));
      end
@@ -417,7 +417,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    endtask
  
    // kept records: a run from the first, one gap, then the rest
-@@ -1474,6 +1504,81 @@
+@@ -1848,6 +1878,81 @@
    endtask
  
    // =========================================================================
@@ -499,7 +499,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    // Main
    // =========================================================================
  
-@@ -1494,8 +1599,10 @@
+@@ -1868,8 +1973,10 @@
      case (test_name)
        "workload", "background", "ahb", "stall", "bins", "marks", "revolutions", "classify": ;
        "reset_sample", "reset_fabric", "reset_both": ;
@@ -510,7 +510,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      load_case();
      ready_mode = (test_name == "workload") ? READY_HIGH :
                   (test_name == "stall" || test_name == "ahb") ? READY_LOW : READY_RANDOM;
-@@ -1537,6 +1644,7 @@
+@@ -1911,6 +2018,7 @@
      if (failures == 0 && test_name == "revolutions") stop_during_solve();
      if (failures == 0) begin
        if (test_name == "stall") ready_mode = READY_LOW;
@@ -518,7 +518,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
        run_case();
        if (test_name == "stall") check_stalled_records();
        else check_records();
-@@ -1546,6 +1654,7 @@
+@@ -1922,6 +2030,7 @@
        if (test_name == "ahb") check_mark_interrupt();
        if (test_name == "ahb") mark_burst_while_paused();
      end
