@@ -167,12 +167,12 @@ class Design:
                 nets = self.tree(net)
                 nexts = [inst for current in nets for inst, pin in self.loads[current]
                          if pin == "SCD" and self.master(inst).startswith("sg13g2_sdf")]
-                if net == port and not nexts:
-                    gates = [inst for current in nets for inst, _ in self.loads[current]
-                             if inst.startswith("scan_in_gate")]
-                    if len(gates) == 1:
-                        net = self.pin(gates[0], "X")
-                        continue
+                # The chain's first flop hangs on the gated net that the
+                # stitch names, whatever cells repair made of its gate
+                gated = f"scan_in_gated_{match.group(1)}"
+                if net == port and not nexts and gated in self.loads:
+                    net = gated
+                    continue
                 if not nexts:
                     break
                 if len(nexts) > 1:
