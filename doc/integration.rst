@@ -400,7 +400,11 @@ section 7.
 |                  | is sent again after release, and the next start begins a new LOS.       |
 +------------------+-------------------------------------------------------------------------+
 
-Window and background table contents are kept through both resets.
+Window and background table contents are kept through both resets, which
+may assert in the middle of a table access or a refresh. The flops that
+drive those two memories take ``rst_sample_n`` on clock edges (Porirua-DPP
+Specification, section 6.3), so an assertion at any time moves no memory pin
+inside its hold window.
 
 6 Scan
 ======
@@ -748,15 +752,19 @@ without the setup arc of ``mark_valid`` must each fail for that reason.
 The model counts every setup arc from the clock pin, so an arc takes off the
 capturing register's clock arrival. That is wrong for ``rst_sample_n``,
 which the block bounds with ``set_max_delay -ignore_clock_latency`` (section
-2.2). Each corner session therefore adds that arrival, as the same session
-reports it on the block's worst path to each clock, to every value of the
-setup arcs of ``rst_sample_n`` to ``clk_fabric`` and ``clk_sample``
-(``flow/reset_arcs.py``). The script fails unless the pin has exactly these
-two arcs, both ``setup_rising``, and unless each arc at zero slews equals
-that path's delay and setup time less the arrival, within 1 ps. The arcs
-then hold the block's own bound and must be read with the same
-``set_max_delay -ignore_clock_latency``. A top that times this reset against
-a clock with its latency instead is pessimistic by the arrival. The block
+2.2). The reset reaches several registers of each clock, and the model's
+arc holds the largest delay and setup time less arrival among them. Each
+corner session therefore adds, to every value of the setup arcs of
+``rst_sample_n`` to ``clk_fabric`` and ``clk_sample``, the difference
+between the largest delay and setup time on the block's paths to that clock
+and that largest figure less arrival, as the same session reports them
+(``flow/reset_arcs.py``). With one register the difference is its arrival.
+The script fails unless the pin has exactly these two arcs, both
+``setup_rising``, and unless each arc at zero slews equals the largest
+figure less arrival, within 1 ps. The arcs then hold the block's own bound
+and must be read with the same ``set_max_delay -ignore_clock_latency``. A
+top that times this reset against a clock with its latency instead is
+pessimistic by the arrival. The block
 has no hold check from ``rst_sample_n`` (a false path), so the model has no
 hold or removal arc from it, and the script fails if one appears. Only
 these values change. The other lines of each model and every other view

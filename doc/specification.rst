@@ -524,7 +524,10 @@ cycle, and the two paths reach the frame control with equal latency, so a
 mark stays with the sample of its port cycle.
 
 A LOS whose frame count reaches ``LOS_MAX_FRAMES`` (14 bits, 0 meaning
-16,384) ends with that frame. If no mark came in that frame, the next LOS
+16,384) ends with that frame. The count is compared with the limit at the
+end of each frame as reached or passed, so a limit lowered below the count
+of the LOS in progress ends it with the frame in progress. If no mark came
+in that frame, the next LOS
 keeps the azimuth and its no_azimuth flag, is flagged azimuth_reused and is
 not revolution_start.
 
@@ -749,7 +752,15 @@ is used directly in the fabric domain, with recovery and removal timed, so the
 AHB slave takes a transfer in the first cycle after release.
 ``rst_sample_n`` is asserted asynchronously and released through the
 ``dpp_reset_sync`` synchronizer. Samples that arrive before that release are
-dropped.
+dropped. The flops that drive the address, enables and data of ``u_win_ram``
+and ``u_bg_ram`` take the same reset through two more flops, asserted and
+released on clock edges: the table accesses of the window and the
+normalizer, the refresh sequencer, the normalizer's bin counter and frame
+selection, the accumulator's valid and first flags and the sample valid
+flags. An assertion therefore never moves those pins inside the macros'
+hold window, so the tables are kept. These flops are cleared at the third
+edge after the assertion, within the minimum reset length (section 6.5),
+and a table or refresh write due before then writes its own entry.
 
 6.4 Reset of one domain
 -----------------------
@@ -1679,17 +1690,17 @@ below with their open cycles on the workload run.
 +============================================+=======+====================================+=============+
 | ``u_port_gate``                            | 39    | ``run`` or ``cfg_load``            | 11,649      |
 +--------------------------------------------+-------+------------------------------------+-------------+
-| ``u_window_gate``                          | 220   | ``run``, ``run_last``, ``clear``   | 13,717      |
-|                                            |       | or ``tbl_busy``                    |             |
+| ``u_window_gate``                          | 220   | ``run``, ``run_last``, ``clear``,  | 13,715      |
+|                                            |       | ``tbl_busy`` or the edge reset     |             |
 +--------------------------------------------+-------+------------------------------------+-------------+
-| ``u_fft_gate``                             | 2,303 | ``run``, ``run_last`` or ``clear`` | 11,661      |
+| ``u_fft_gate``                             | 2,303 | ``run``, ``run_last`` or ``clear`` | 11,658      |
 +--------------------------------------------+-------+------------------------------------+-------------+
-| ``u_bitrev_gate``                          | 89    | ``run``, ``run_last`` or ``clear`` | 11,661      |
+| ``u_bitrev_gate``                          | 89    | ``run``, ``run_last`` or ``clear`` | 11,658      |
 +--------------------------------------------+-------+------------------------------------+-------------+
-| ``u_power_gate``                           | 100   | ``run``, ``run_last`` or ``clear`` | 11,661      |
+| ``u_power_gate``                           | 100   | ``run``, ``run_last`` or ``clear`` | 11,658      |
 +--------------------------------------------+-------+------------------------------------+-------------+
-| ``u_accum_gate``                           | 333   | ``run``, ``run_last``, ``clear``   | 11,661      |
-|                                            |       | or ``refresh_busy``                |             |
+| ``u_accum_gate``                           | 333   | ``run``, ``run_last``, ``clear``,  | 11,659      |
+|                                            |       | ``refresh_busy`` or the edge reset |             |
 +--------------------------------------------+-------+------------------------------------+-------------+
 | ``u_fabric.u_event_transfer.u_count_gate`` | 33    | a send or any event                | 0           |
 +--------------------------------------------+-------+------------------------------------+-------------+
@@ -1701,7 +1712,9 @@ below with their open cycles on the workload run.
 When the run shadow falls in cycle t, the FFT returns to idle on ``run`` at
 the edge that ends t, which ``run_last`` opens, and the other units act on
 ``clear`` at the edge that ends t + 1. ``clear`` is held in reset, so the
-gates are open through a reset of either domain. The run shadow rises only
+gates are open through a reset of either domain. The window and
+accumulator gates also stay open while the edge reset of section 6.3 is
+asserted, which ends two edges after the release. The run shadow rises only
 at an edge at which the shadows load, so the port registers hold the port
 cycle before the first cycle with run high. A background refresh reads the
 sums through the accumulator's capture registers and runs on after a stop,
@@ -1786,7 +1799,8 @@ output, so the testbench cannot see it. The gate-activity test
 (``tests/gate_activity``) therefore follows every gate of this section on
 the workload and other runs, compares its enable in each cycle with the
 activity given above, and compares its open cycles with the counts that the
-reference model's schedule gives.
+reference model's schedule gives. It starts at the fourth edge of the first
+sample reset, once the flops that take the reset on edges are known.
 
 15.7 Predicted saving
 ---------------------
