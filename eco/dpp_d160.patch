@@ -151,7 +151,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/design.json b/design.json
 diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
 --- a/flow/settings.mk
 +++ b/flow/settings.mk
-@@ -240,3 +240,32 @@
+@@ -241,3 +241,32 @@
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(foreach macro,$(SRAM_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v)

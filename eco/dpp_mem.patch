@@ -94,7 +94,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
  
  sram_view     = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(PDK_REF)/sg13g2_sram/$(1)))
  SRAM_LEFS    := $(foreach macro,$(SRAM_MACROS),$(call sram_view,lef/$(macro).lef))
-@@ -239,6 +240,7 @@
+@@ -240,6 +241,7 @@
                $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -102,7 +102,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
                $(foreach macro,$(SRAM_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v)
  
  # ---------------------------------------------------------------------------
-@@ -317,3 +319,31 @@
+@@ -318,3 +320,31 @@
  GRT_MAX_OVERFLOW := 1
  
  REVISION_CHECKS := spare-check pin-order-check fft-delay gate-activity

@@ -5,7 +5,7 @@
 diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
 --- a/flow/settings.mk
 +++ b/flow/settings.mk
-@@ -280,3 +280,40 @@
+@@ -281,3 +281,40 @@
  # The gated rows against the shift register and the gate enables against
  # their units' activity join the own checks
  REVISION_CHECKS := spare-check outline-check fft-delay gate-activity

@@ -183,11 +183,12 @@ ECO_HOLD_MARGIN  := 0.1
 # Revision C
 # ---------------------------------------------------------------------------
 
-# The spare flop on this scan data net moves to another link of a chain of
-# its clock that keeps the chains balanced, whose two flops lie within this
-# distance of the spare together. A patch takes existing nets within the
-# reach of the pin that it serves.
-METAL_RELINK      := u_windfit.u_los.u_multiplier.save_sum[2]
+# A spare flop on the scan data net named here moves to another link of a
+# chain of its clock that keeps the chains balanced, whose two flops lie
+# within this distance of the spare together. The change's links on the
+# mended base cost no setup, so none moves. A patch takes existing nets
+# within the reach of the pin that it serves.
+METAL_RELINK      :=
 METAL_LINK_RADIUS := 1000
 METAL_REACH       := 300
 
