@@ -491,7 +491,7 @@ therefore be loaded again after a scan test, before the block is started.
 
 The eight revisions have the same ports and register map. The changed
 revision adds the hard-target rule of the classifier and the field that
-sets it, revision C makes three corrections in metal on the changed
+sets it, revision C makes two corrections in metal on the changed
 revision, revision D builds revision C's function again at 160 MHz, and
 revision E builds it again at 144 MHz with less power, revision F
 builds revision E again in a smaller die, and revision G builds revision F
@@ -533,7 +533,7 @@ layer in a square die with 840 spare cells, its sign-off configuration is
 | timed shift                    | ``clk_fabric``   | ``clk_fabric`` 20  | clocks in phase    | clocks in phase    | clocks in phase    | clocks in phase    | clocks in phase    |
 |                                | 20 ns late       | ns late            |                    |                    |                    |                    |                    |
 +--------------------------------+------------------+--------------------+--------------------+--------------------+--------------------+--------------------+--------------------+
-| cells against the base         |                  | 195 added          | 195 added, 3 more  | built again on     | built again on     | built again on     | built again on     |
+| cells against the base         |                  | 212 added          | 212 added, 3 more  | built again on     | built again on     | built again on     | built again on     |
 |                                |                  |                    | spares wired, same | every layer, 1,008 | every layer, 47    | every layer in a   | every layer in a   |
 |                                |                  |                    | places             | spare cells        | clock gates added, | smaller die, 47    | smaller die, 47    |
 |                                |                  |                    |                    |                    | 1,032 spare cells  | clock gates added, | clock gates added, |
@@ -835,12 +835,12 @@ The weaknesses below are known from the run records and are left open.
 | extra DRC rules above 10,000 cells.       | GDS (runs R8, R11, R14, R19 and R23), and every release    |
 |                                           | runs it.                                                   |
 +-------------------------------------------+------------------------------------------------------------+
-| The changed revision's ECO picks a chain  | Its spare flop on ``save_sum[2]`` of the wind fit's        |
-| link by distance and chain length, not by | multiplier cost that path 0.33 ns in run R7. Revision C    |
-| slack.                                    | moves that link, and the path has +0.712 ns (run R9). Two  |
-|                                           | new flops of the ECO still load ``save_sum[0]`` and        |
-|                                           | ``save_sum[4]``, and the path from ``save_sum[0]`` is now  |
-|                                           | the worst of ``clk_sample``.                               |
+| The changed revision's ECO picks a chain  | On the base of run R33 its flops take scan data from the   |
+| link by distance and chain length, not by | classifier's moment multiplier (``save_sum[22]``,          |
+| slack.                                    | ``save_carry[18]``) and the solver's multiplier            |
+|                                           | (``product[26]``). ``clk_sample`` keeps +0.689 ns in the   |
+|                                           | changed revision, so revision C moves no link. A later     |
+|                                           | ECO on a tighter base may have to.                         |
 +-------------------------------------------+------------------------------------------------------------+
 | ``scan_en`` reaches the enable of         | The shift SDC of revisions A to C holds ``scan_en`` at 1,  |
 | ``u_bg_ram`` in revision C, and no        | so the timed shift's SDF gives its buffer tree no delay.   |

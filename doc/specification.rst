@@ -89,8 +89,8 @@ same at either length. N = 128 would also leave ``u_fft_d128`` empty. N
 therefore stays at 256, and the planned size is about 52,400 cells, made up
 by unit as given in section 1.1. The unit figures come from a synthesis of
 each unit alone with the flow's libraries and settings (``make unit-sizes``),
-and the top-level row is the rest of the flat count. The flat synthesis of the flow gives 52,412
-cells (run R6), within the ceiling of 64,000.
+and the top-level row is the rest of the flat count. The flat synthesis of
+the flow gives 52,571 cells (run R33), within the ceiling of 64,000.
 
 2 Data path
 ===========
@@ -1265,35 +1265,35 @@ The base layout provides for it in the ways listed below.
 +--------------------------------+----------------------------------------------------------+
 
 The build plans the change on the routed base from the netlist and places,
-and the plan of run R6 is summarized below. The eight classifier copies take
+and the plan of run R33 is summarized below. The eight classifier copies take
 the spare flops nearest the classifier, which sit on ungated leaves and take
 an enable multiplexer. The other 40 flops are new. The register, hold and
 shadow bits join the leaves of their stage's clock gate, with 4 + 4 sinks on
-the two ``CLASSIFY`` gate leaves and at most 6 + 3 on the others, and the
+the two ``CLASSIFY`` gate leaves and at most 8 on the others, and the
 normalizer copies join the nearest ``clk_sample`` leaves with room. Each new
 flop enters the shortest chain of its clock within reach, ahead of the
 nearest scan flop of that chain: 16 flops join chain 7 on ``clk_fabric``,
-and 32 are spread over the seven chains on ``clk_sample``, four or five
+and 32 are spread over the seven chains on ``clk_sample``, three to five
 each. The added logic is synthesized on its own for a short delay
 and placed beside what it connects, taking a spare gate of the same kind
 where one lies within 60 um.
 
 +--------------------------------+---------------------------------------------+
-| item                           | plan on the base of run R6                  |
+| item                           | plan on the base of run R33                 |
 +================================+=============================================+
 | flops                          | 40 new, 8 spare                             |
 +--------------------------------+---------------------------------------------+
-| gates of the added logic       | 115 new, 1 spare                            |
+| gates of the added logic       | 114 new, 1 spare                            |
 +--------------------------------+---------------------------------------------+
-| clock leaves that take flops   | 19, none above 8 sinks afterwards           |
+| clock leaves that take flops   | 17, none above 8 sinks afterwards           |
 +--------------------------------+---------------------------------------------+
-| chain lengths afterwards       | chains 0 to 3: 994, 4 to 6: 993, 7: 568     |
+| chain lengths afterwards       | chains 0 to 5: 994, 6: 993, 7: 568          |
 +--------------------------------+---------------------------------------------+
 
 12.5 Revision C
 ---------------
 
-Revision C is the changed revision with three corrections made in metal and
+Revision C is the changed revision with two corrections made in metal and
 vias only. Every cell, fill and spares included, keeps its master and its
 place, and the change uses spare cells that the base placed. The table
 below lists the corrections.
@@ -1307,10 +1307,10 @@ below lists the corrections.
 | ``u_bg_ram`` in scan shift     | memory enable held low while ``scan_en`` is 1, so the    |
 |                                | SRAM is neither read nor written during shift            |
 +--------------------------------+----------------------------------------------------------+
-| scan link of the changed       | the spare flop that took its scan data from              |
-| revision                       | ``save_sum[2]`` of the wind fit's multiplier moves to a  |
-|                                | link whose driving net has slack                         |
-+--------------------------------+----------------------------------------------------------+
+
+The build can also move a spare flop of the change to another scan link
+(``METAL_RELINK``). The changed revision's links on the base of run R33 cost
+no setup, so none moves.
 
 In shift, the write data of ``u_bg_ram`` come from ``clk_fabric`` registers
 and its clock is ``clk_sample``. With both clocks in phase, the data change
@@ -1335,23 +1335,15 @@ SMT solver before it is taken. The plan of the change is given below.
 | pin                            | new function and spares                                     |
 +================================+=============================================================+
 | ``ahb_hrdata[1]`` register, D  | old D OR (ID decode AND register read), one AND2 and one    |
-|                                | OR2 of the register file, within 65 um                      |
+|                                | OR2 of the register file, within 59 um                      |
 +--------------------------------+-------------------------------------------------------------+
 | ``u_bg_ram`` memory enable     | old enable AND an inverted ``scan_en`` net, one AND2 of the |
-|                                | register file ahead of the enable's two inverters, 202 um   |
-|                                | from the enable's driver, so the inverters still drive the  |
-|                                | SRAM pin                                                    |
-+--------------------------------+-------------------------------------------------------------+
-| scan data of the spare flop    | joins the link of chain 3 from ``norm_ht_level[0]`` to the  |
-| ``ht_level[7]``                | wind fit's ``save_carry[0]``, 805 um of links. The base     |
-|                                | link ``save_sum[2]`` to ``save_carry[2]`` closes again      |
+|                                | register file ahead of the enable's buffer, 226 um from the |
+|                                | enable's driver, so the buffer still drives the SRAM pin    |
 +--------------------------------+-------------------------------------------------------------+
 
 A moved link must keep the chains of a clock within one flop of each other
-in length, so the spare stays in chain 3, and every chain keeps the length
-of the changed revision. No link of chains 3 to 6 lies near the spare. The
-one taken starts at a register with 5.3 ns of setup slack, and the spare's
-output reaches about as far as it did to ``save_carry[2]``.
+in length, and must start at a register with setup slack.
 
 13 Verification figures
 =======================
@@ -1391,14 +1383,18 @@ The other runs are listed in the following table with what their cases hold.
 |                  | records in order                                                         |
 +------------------+--------------------------------------------------------------------------+
 | reset_sample,    | the reset at its minimum length, swept across table writes, a record and |
-| reset_fabric,    | an event while running, then the case                                    |
-| reset_both       |                                                                          |
+| reset_fabric,    | an event while running, then the case. reset_sample also asserts the     |
+| reset_both       | sample reset 0.3 ns after successive edges around a window table write   |
+|                  | and around a refresh's write of entry 128, and reads both tables back in |
+|                  | full after each reset                                                    |
 +------------------+--------------------------------------------------------------------------+
 | bins             | tones at the first and last bins and around zero Doppler, a return       |
 |                  | straddling zero Doppler, and the full-scale corners of the FFT           |
 +------------------+--------------------------------------------------------------------------+
 | marks            | marks in the first and last cycle of a frame, two marks in one frame,    |
-|                  | one-frame LOS back to back, and LOS ended by a frame limit of 3          |
+|                  | one-frame LOS back to back, LOS ended by a frame limit of 3, and a limit |
+|                  | lowered below the count of the LOS in progress (6 to 3 in frame 4, and   |
+|                  | 12 to 4 in frame 8, then raised to 7 in frame 22)                        |
 +------------------+--------------------------------------------------------------------------+
 | revolutions      | revolutions of one, two and three LOS, one-LOS revolutions while a solve |
 |                  | runs, and a stop during a solve                                          |
@@ -1408,6 +1404,15 @@ The other runs are listed in the following table with what their cases hold.
 |                  | first bin, and two LOS (frames 12 and 15) whose strongest run is still   |
 |                  | open at bin N-1 of the final frame while the next frame is not final     |
 +------------------+--------------------------------------------------------------------------+
+
+``make sram-hold`` runs every run again with a checker bound into both
+single-port SRAM wrappers (``tests/sram_hold``). After each clock edge the
+enable must not change within 0.907 ns, and after an edge with the enable
+high the address within 1.380 ns and the write enable within 0.939 ns, the
+largest hold times of the kit's slow-corner models of both macros. In a
+zero-delay simulation this finds every change that does not come from a
+clock edge, such as an asynchronous clear. The hold of paths from clock
+edges is left to the timing sign-off.
 
 14 Speed grade at 160 MHz
 =========================
