@@ -281,7 +281,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    localparam int BUS_TIMEOUT  = 400;
    localparam int FIFO_ENTRIES = 16;
    localparam int COUNTS       = 4;
-@@ -170,6 +171,7 @@
+@@ -171,6 +172,7 @@
    // =========================================================================
  
    string test_name;
@@ -289,7 +289,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    string summary = "";
    int    failures = 0;
  
-@@ -192,11 +194,13 @@
+@@ -193,11 +195,13 @@
    logic [31:0] expect_cycles [0:RECORDS_MAX];
    logic [47:0] expect_bg     [0:TABLE_MAX];
    logic [31:0] expect_counts [0:COUNTS];
@@ -303,7 +303,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    int          start_write;
    logic [31:0] start_value;
    logic [31:0] ctrl_value;
-@@ -215,7 +219,7 @@
+@@ -216,7 +220,7 @@
  
    task automatic load_case();
      string folder;
@@ -312,7 +312,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
  
      regs_words[0]    = '1;
      stim_words[0]    = '1;
-@@ -244,6 +248,14 @@
+@@ -245,6 +249,14 @@
        bg_count = vector_count(64'(expect_bg[0]), TABLE_MAX, "expect_bg.hex");
      end
  
@@ -327,7 +327,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      // the first CTRL write with run set starts the stream
      start_write = 0;
      ctrl_value  = '0;
-@@ -801,7 +813,7 @@
+@@ -802,7 +814,7 @@
        32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
    localparam logic [31:0] REGISTER_MASK [REGISTERS] = '{
        32'h0000_0002, 32'h0, 32'h0, 32'h0000_000F, 32'h0000_FFFF, 32'h0000_FFFF,
@@ -336,7 +336,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
        32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
  
    localparam int RESERVED = 6;
-@@ -1168,25 +1180,42 @@
+@@ -1222,25 +1234,42 @@
    real case_origin;
    int  case_base;
  
@@ -391,7 +391,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      wait_status(LINK_UP | CFG_PENDING, LINK_UP, 200, "start");
  
      // CTRL writes after the start land in the first LOS
-@@ -1198,6 +1227,7 @@
+@@ -1252,6 +1281,7 @@
        reg_write(regs_words[index][43:32], regs_words[index][31:0]);
        if (regs_words[index][43:32] == ADDR_CTRL) ctrl_value = regs_words[index][31:0];
      end
@@ -399,7 +399,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
  
      // ahb: first record held
      if (test_name == "ahb") begin
-@@ -1245,7 +1275,7 @@
+@@ -1299,7 +1329,7 @@
      check_quiet(100, "after the stop");
    endtask
  
@@ -408,7 +408,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      int received = received_data.size() - case_base;
      int matched  = 0;
      int in_time  = 0;
-@@ -1260,7 +1290,7 @@
+@@ -1314,7 +1344,7 @@
        end
        in_time += int'(arrival_in_window(case_base + index, index, case_origin));
      end
@@ -417,7 +417,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    endtask
  
    // kept records: a run from the first, one gap, then the rest
-@@ -1848,6 +1878,81 @@
+@@ -1902,6 +1932,81 @@
    endtask
  
    // =========================================================================
@@ -499,7 +499,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    // Main
    // =========================================================================
  
-@@ -1868,8 +1973,10 @@
+@@ -1922,8 +2027,10 @@
      case (test_name)
        "workload", "background", "ahb", "stall", "bins", "marks", "revolutions", "classify": ;
        "reset_sample", "reset_fabric", "reset_both": ;
@@ -510,7 +510,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      load_case();
      ready_mode = (test_name == "workload") ? READY_HIGH :
                   (test_name == "stall" || test_name == "ahb") ? READY_LOW : READY_RANDOM;
-@@ -1911,6 +2018,7 @@
+@@ -1966,6 +2073,7 @@
      if (failures == 0 && test_name == "revolutions") stop_during_solve();
      if (failures == 0) begin
        if (test_name == "stall") ready_mode = READY_LOW;
@@ -518,7 +518,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
        run_case();
        if (test_name == "stall") check_stalled_records();
        else check_records();
-@@ -1922,6 +2030,7 @@
+@@ -1977,6 +2085,7 @@
        if (test_name == "ahb") check_mark_interrupt();
        if (test_name == "ahb") mark_burst_while_paused();
      end

@@ -67,7 +67,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    localparam int REGS_MAX     = 2048;
    localparam int STIM_MAX     = 262144;
    localparam int RECORDS_MAX  = 2048;
-@@ -700,12 +704,209 @@
+@@ -701,12 +705,209 @@
      int log2_points;
      reg_read(ADDR_ID, id_value);
      log2_points = int'(id_value[15:8]);
@@ -279,7 +279,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    // Expectations from the stimulus
    // =========================================================================
  
-@@ -1967,6 +2168,7 @@
+@@ -2021,6 +2222,7 @@
      bit reset_run;
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -287,7 +287,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      sample_domain = (test_name == "reset_sample") || (test_name == "reset_both");
      fabric_domain = (test_name == "reset_fabric") || (test_name == "reset_both");
      reset_run     = sample_domain || fabric_domain;
-@@ -2000,6 +2202,7 @@
+@@ -2054,6 +2256,7 @@
        fail($sformatf("STATUS 0x%02h just after reset", op_rdata[2]));
      check_table_gate("power-up");
      read_identity();

@@ -90,6 +90,7 @@ module dpp_tb;
   logic [63:0] res_data;
   logic        res_ready       = 1'b0;
   logic        irq;
+  logic        test_mode       = 1'b0;
   logic [7:0]  scan_out;
 
   initial begin
@@ -138,7 +139,7 @@ module dpp_tb;
       .res_ready       (res_ready),
       .irq             (irq),
       .scan_en         (1'b0),
-      .test_mode       (1'b0),
+      .test_mode       (test_mode),
       .scan_in         (8'h00),
       .scan_out        (scan_out)
   );
@@ -951,6 +952,59 @@ module dpp_tb;
     reg_write(ADDR_MARK_ERROR_COUNT, 32'h0);
     reg_write(ADDR_IRQ_STATUS, IRQ_MARK_ERROR);
     note($sformatf("%0d marks in one frame with clk_fabric stopped", MARKS));
+  endtask
+
+  // =========================================================================
+  // Test mode (ahb run)
+  // =========================================================================
+
+  localparam int          TEST_ENTRY    = 'hA7;
+  localparam logic [15:0] TEST_VALUE    = 16'h6C39;
+  localparam int          TEST_ATTEMPTS = 20;
+
+  // With test_mode high the sample resets follow rst_sample_n past their
+  // synchronizers, the edge reset of the table access among them. The fabric
+  // side of each crossing keeps its state through such a reset, so the sample
+  // side can repeat the last table access once after the release, and table
+  // accesses are refused until it ends although STATUS shows ready. The read
+  // after the reset is therefore tried a few times.
+  task automatic check_test_mode();
+    logic [11:0] address = ADDR_WINDOW + 12'(TEST_ENTRY * 4);
+    logic [31:0] data;
+    logic        error;
+
+    wait_table_ready("before test mode");
+    test_mode = 1'b1;
+
+    // table write and read-back
+    table_write(address, {16'h0, TEST_VALUE});
+    if (failures == 0) reg_expect(address, {16'h0, TEST_VALUE}, "window entry in test mode");
+
+    // sample reset from the pin, registers and STATUS during it
+    if (failures == 0) begin
+      rst_sample_n = 1'b0;
+      #(RESET_LENGTH);
+      op_count = 2;
+      op_set(0, OP_READ, ADDR_STATUS, '0);
+      op_set(1, OP_READ, address, '0);
+      bus_transfer(0);
+      rst_sample_n = 1'b1;
+      if (!op_done[0] || op_error[0] || (op_rdata[0] & LINK_UP) != 0)
+        fail($sformatf("STATUS reads 0x%02h during a sample reset in test mode", op_rdata[0]));
+      if (!op_error[1]) fail("table read accepted during a sample reset in test mode");
+
+      // table kept
+      wait_table_ready("after a sample reset in test mode");
+      for (int attempt = 0; attempt < TEST_ATTEMPTS; attempt++) begin
+        bus_read(address, data, error);
+        if (!error) break;
+      end
+      if (error || data !== {16'h0, TEST_VALUE})
+        fail($sformatf("window entry reads 0x%08h after a sample reset in test mode, expected 0x%08h", data, {16'h0, TEST_VALUE}));
+    end
+
+    test_mode = 1'b0;
+    note("table access and sample reset in test mode");
   endtask
 
   // =========================================================================
@@ -1904,6 +1958,7 @@ module dpp_tb;
       check_table_gate("fabric reset");
       check_registers();
       check_transfers();
+      check_test_mode();
     end
     if (failures == 0 && reset_run) reset_sweeps();
     if (failures == 0 && fabric_domain) marks_after_fabric_reset();
