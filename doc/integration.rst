@@ -418,40 +418,43 @@ In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns
 (25 MHz). ``scan_en`` opens every clock gate through its test enable, and
 ``test_mode`` bypasses the reset synchronizers so that both resets are
 controlled from their pins. The tester must hold both resets inactive (high)
-for the whole shift, as the shift constraints assume. An AND gate with
+for the whole shift, as the shift constraints assume. In test mode a reset
+does not reach the other domain through its link reset, so after test mode
+both resets must be asserted once with ``test_mode`` at 0 before the block
+is used. An AND gate with
 ``scan_en`` stands at each end of every chain, so ``scan_out`` reads 0 and
 ``scan_in`` is ignored while ``scan_en`` is 0.
 
 The chain lengths of the eight revisions are given below, from the stitch
-logs of runs R6, R13, R18, R22, R27 and R31 and the change logs of runs R7
-and R9.
+logs of the layouts of run R33 and the change logs of its changed revision
+and revision C.
 
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| chain | clock          | base, run R6 | changed, run R7 | revision C, run R9 | revision D, run R13 | revision E, run R18 | revision F, run R22 | revision G, run R27 | revision H, run R31 |
-+=======+================+==============+=================+====================+=====================+=====================+=====================+=====================+=====================+
-| 0     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 998                 | 998                 | 997                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| 1     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 | 997                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| 2     | ``clk_sample`` | 989          | 994             | 994                | 993                 | 999                 | 999                 | 997                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| 3     | ``clk_sample`` | 989          | 994             | 994                | 994                 | 998                 | 998                 | 998                 | 998                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| 4     | ``clk_sample`` | 989          | 993             | 993                | 993                 | 999                 | 999                 | 997                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| 5     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 998                 | 998                 | 997                 | 997                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| 6     | ``clk_sample`` | 989          | 993             | 993                | 994                 | 999                 | 999                 | 998                 | 998                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| 7     | ``clk_fabric`` | 552          | 568             | 568                | 568                 | 568                 | 568                 | 568                 | 568                 |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| total |                | 7,475        | 7,523           | 7,523              | 7,523               | 7,557               | 7,557               | 7,549               | 7,549               |
-+-------+----------------+--------------+-----------------+--------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| chain | clock          | base  | changed | revision C | revision D | revision E | revision F | revision G | revision H |
++=======+================+=======+=========+============+============+============+============+============+============+
+| 0     | ``clk_sample`` | 989   | 994     | 994        | 993        | 998        | 998        | 997        | 997        |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| 1     | ``clk_sample`` | 989   | 994     | 994        | 994        | 999        | 999        | 998        | 998        |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| 2     | ``clk_sample`` | 989   | 994     | 994        | 994        | 999        | 999        | 997        | 997        |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| 3     | ``clk_sample`` | 990   | 994     | 994        | 994        | 998        | 998        | 998        | 998        |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| 4     | ``clk_sample`` | 989   | 994     | 994        | 994        | 999        | 999        | 997        | 997        |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| 5     | ``clk_sample`` | 989   | 994     | 994        | 994        | 999        | 999        | 998        | 998        |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| 6     | ``clk_sample`` | 990   | 993     | 993        | 994        | 999        | 999        | 998        | 998        |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| 7     | ``clk_fabric`` | 552   | 568     | 568        | 568        | 568        | 568        | 568        | 568        |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
+| total |                | 7,477 | 7,525   | 7,525      | 7,525      | 7,559      | 7,559      | 7,551      | 7,551      |
++-------+----------------+-------+---------+------------+------------+------------+------------+------------+------------+
 
 The ECO places each new flop in the shortest chain of its clock, ahead of a
-nearby scan flop, and revision C moves one spare flop to another link of
-chain 3, so the order of the chains differs between the revisions. Test patterns
-must be generated from the netlist of the revision under test.
+nearby scan flop, so the order of the chains differs between the
+revisions. Test patterns must be generated from the netlist of the revision
+under test.
 
 In the base and changed revisions the write data of ``u_bg_ram`` change in
 shift at the edges of ``clk_fabric``, inside the SRAM's hold window when
