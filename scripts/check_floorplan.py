@@ -391,8 +391,26 @@ def main():
     def same_function(master, cell):
         return master.rsplit("_", 1)[0] == cell.rsplit("_", 1)[0]
 
+    # Nets of the scan enable's buffer tree
+    enable_nets = {placed.pins["scan_en"]["net"]}
+    waiting = list(enable_nets)
+    while waiting:
+        for instance, pin in loads[waiting.pop()]:
+            master = placed.components[instance][0]
+            outs = [out for out, way in lef[master]["pins"].items() if way == "OUTPUT"]
+            if len(inputs_of(instance)) == 1 and outs and (instance, outs[0]) in pin_net \
+                    and pin_net[instance, outs[0]] not in enable_nets:
+                enable_nets.add(pin_net[instance, outs[0]])
+                waiting.append(pin_net[instance, outs[0]])
+
     # From each scan_in the chain passes buffers and inverters, the scan
-    # gates' A pins and the flops' SCD pins, and ends at its scan_out.
+    # gates' A pins, gates whose other inputs all come from the scan
+    # enable's tree (repair may rebuild a scan gate so) and the flops' SCD
+    # pins, and ends at its scan_out.
+    def enabled_only(instance, pin):
+        others = [other for other in inputs_of(instance) if other != pin]
+        return bool(others) and all(pin_net[instance, other] in enable_nets for other in others)
+
     def next_stop(net, index):
         waiting, seen = [net], set()
         while waiting:
@@ -409,7 +427,8 @@ def main():
                 master = placed.components[instance][0]
                 outs = [out for out, way in lef[master]["pins"].items() if way == "OUTPUT"]
                 gate = same_function(master, settings["SCAN_GATE_CELL"]) and pin == "A"
-                if (gate or len(inputs_of(instance)) == 1) and len(outs) == 1 and (instance, outs[0]) in pin_net:
+                if (gate or len(inputs_of(instance)) == 1 or enabled_only(instance, pin)) \
+                        and len(outs) == 1 and (instance, outs[0]) in pin_net:
                     waiting.append(pin_net[instance, outs[0]])
         return "lost", None
 
