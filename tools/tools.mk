@@ -72,7 +72,7 @@ define scan_sim_command
 	@echo "scan-sim: $(words $(SCAN_LENGTHS)) chains"
 	@cd $(SCAN_SIM_DIR) && $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
 		--top dpp_scan_tb $(SIM_MODELS) $(abspath $(FINAL)/$(TOP).v) $(abspath tests/scan/dpp_scan_tb.sv) \
-		$(SCAN_LENGTHS) $(SCAN_CLOCKS) $(SCAN_CHECK_ARGS) > sim.log 2>&1 \
+		$(SCAN_SIM_DEFINES) $(SCAN_LENGTHS) $(SCAN_CLOCKS) $(SCAN_CHECK_ARGS) > sim.log 2>&1 \
 		|| { tail -20 sim.log; exit 1; }
 	@grep "^scan: " $(SCAN_SIM_DIR)/sim.log
 endef
@@ -87,7 +87,8 @@ define scan_sim_sdf_command
 		(cd $(FLOW_BUILD)/scan_sim_$(corner) && timeout 1800 $(SIM) sim --threads $(THREADS) \
 			--build-threads $(THREADS) --top dpp_scan_tb -sdf_mtm $(SCAN_SDF_DELAYS_$(corner)) \
 			-sdf dpp_scan_tb.dut=$(TOP).sdf -sdf_port_wires +neg_tchk -tchk_xgen -tchk_report violations.tsv \
-			$(SIM_MODELS) $(abspath $(FINAL)/$(TOP).v tests/scan/dpp_scan_tb.sv) $(SCAN_SDF_ARGS) > sim.log 2>&1); \
+			$(SIM_MODELS) $(abspath $(FINAL)/$(TOP).v tests/scan/dpp_scan_tb.sv) $(SCAN_SIM_DEFINES) $(SCAN_SDF_ARGS) \
+			> sim.log 2>&1); \
 		echo $$? > $(FLOW_BUILD)/scan_sim_$(corner)/exit_code; \
 		grep "^scan: " $(FLOW_BUILD)/scan_sim_$(corner)/sim.log; \
 		$(PYTHON) tools/check_sdf_run.py --folder $(FLOW_BUILD)/scan_sim_$(corner) \
