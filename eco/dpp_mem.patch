@@ -102,7 +102,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
                $(foreach macro,$(SRAM_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v)
  
  # ---------------------------------------------------------------------------
-@@ -318,3 +320,31 @@
+@@ -318,3 +320,34 @@
  GRT_MAX_OVERFLOW := 1
  
  REVISION_CHECKS := spare-check pin-order-check fft-delay gate-activity
@@ -124,6 +124,9 @@ diff -ruN -x __pycache__ -x '*.pyc' a/flow/settings.mk b/flow/settings.mk
 +                u_acc_hi:RM_IHPSG13_2P_256x16_c2_bm_bist u_bg_ram:RM_IHPSG13_1P_256x48_c2_bm_bist
 +MIDDLE_ALIGN := bottom
 +export SRAM_MASTERS MIDDLE_ALIGN
++
++# The scan bench clears the 64-word model of those two delays
++SCAN_SIM_DEFINES := +define+SCAN_SMALL_DELAY_MACROS
 +
 +# The lower band keeps revision F's area (437.6 um of the narrower core),
 +# and the FFT band gets the rest with the three pockets

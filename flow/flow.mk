@@ -418,6 +418,7 @@ SCAN_SDF_DELAYS_fast := min
 # its hold window, so clk_fabric lags by half the 40 ns shift period.
 # Revision C disables that SRAM in shift and runs both clocks in phase.
 SCAN_FABRIC_PHASE ?= 20
+SCAN_SIM_DEFINES  ?=
 SCAN_SDF_ARGS = $(SCAN_LENGTHS) $(SCAN_CLOCKS) +fabric_phase=$(SCAN_FABRIC_PHASE) $(SCAN_CHECK_ARGS) \
                 $(SCAN_SDF_CHECK_ARGS)
 

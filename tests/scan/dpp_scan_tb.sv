@@ -62,6 +62,36 @@ module dpp_scan_tb;
   // =========================================================================
 
   // clk_fabric lags clk_sample by +fabric_phase=NS, none by default
+  // The kit's SRAM models hold unknown words and read data until they are
+  // written or read, where silicon holds some value. A capture that loads
+  // such data into a clock-gate enable would stop that gate's clock in the
+  // simulation only, so every word and read register starts at zero.
+  // Revisions G and H hold the 64-word model in two FFT delays.
+`define SCAN_ZERO_1P(macro, model, words) \
+    for (int word = 0; word < words; word++) dut.macro.model.memory[word] = '0; \
+    dut.macro.model.dr_r = '0;
+`define SCAN_ZERO_2P(macro, model, words) \
+    for (int word = 0; word < words; word++) dut.macro.model.mem_arr[word] = '0; \
+    dut.macro.model.dr_a_r = '0; \
+    dut.macro.model.dr_b_r = '0;
+
+  initial begin
+    #1;
+    `SCAN_ZERO_1P(\u_win_ram.u_macro , i_SRAM_1P_behavioral_bm_bist, 256)
+    `SCAN_ZERO_1P(\u_bg_ram.u_macro , i_SRAM_1P_behavioral_bm_bist, 256)
+    `SCAN_ZERO_2P(\u_fft_d128.u_macro , i_SRAM_2P_behavioral_bm_bist, 256)
+`ifdef SCAN_SMALL_DELAY_MACROS
+    `SCAN_ZERO_2P(\u_fft_d64.u_macro , i_SRAM_2P_behavioral, 64)
+    `SCAN_ZERO_2P(\u_fft_d32.u_macro , i_SRAM_2P_behavioral, 64)
+`else
+    `SCAN_ZERO_2P(\u_fft_d64.u_macro , i_SRAM_2P_behavioral_bm_bist, 256)
+    `SCAN_ZERO_2P(\u_fft_d32.u_macro , i_SRAM_2P_behavioral_bm_bist, 256)
+`endif
+    `SCAN_ZERO_2P(\u_brev_ram.u_macro , i_SRAM_2P_behavioral_bm_bist, 256)
+    `SCAN_ZERO_2P(\u_acc_lo.u_macro , i_SRAM_2P_behavioral_bm_bist, 256)
+    `SCAN_ZERO_2P(\u_acc_hi.u_macro , i_SRAM_2P_behavioral_bm_bist, 256)
+  end
+
   real fabric_phase;
   bit  fabric_level = 1'b0;
   bit  fabric_held  = 1'b0;
