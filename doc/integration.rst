@@ -253,35 +253,33 @@ are given below.
 +------------------------+----------+-----------------------------+------------------------+
 | revision               | run      | static IR drop, worst rail  | power on the workload  |
 +========================+==========+=============================+========================+
-| base                   | R6       | 0.079% (0.95 mV)            | 73.8 mW                |
+| base                   | R33      | 0.098% (1.17 mV)            | 73.5 mW                |
 +------------------------+----------+-----------------------------+------------------------+
-| changed                | R7       | 0.079% (0.95 mV)            | 73.9 mW                |
+| changed                | R33      | 0.096% (1.16 mV)            | 73.6 mW                |
 +------------------------+----------+-----------------------------+------------------------+
-| C                      | R11      | 0.079% (0.95 mV)            | 73.9 mW                |
+| C                      | R33      | 0.096% (1.16 mV)            | 73.6 mW                |
 +------------------------+----------+-----------------------------+------------------------+
-| D, at 160 MHz          | R13      | 0.087% (1.04 mV)            | 81.7 mW                |
+| D, at 160 MHz          | R33      | 0.090% (1.08 mV)            | 82.4 mW                |
 +------------------------+----------+-----------------------------+------------------------+
-| E, low power           | R18      | 0.119% (1.42 mV)            | 47.0 mW                |
+| E, low power           | R33      | 0.082% (0.98 mV)            | 47.2 mW                |
 +------------------------+----------+-----------------------------+------------------------+
-| F, compact             | R22      | 0.099% (1.19 mV)            | 46.9 mW                |
+| F, compact             | R33      | 0.095% (1.14 mV)            | 47.1 mW                |
 +------------------------+----------+-----------------------------+------------------------+
-| G, small delay macros  | R27      | 0.074% (0.89 mV)            | 45.8 mW                |
+| G, small delay macros  | R33      | 0.074% (0.89 mV)            | 46.2 mW                |
 +------------------------+----------+-----------------------------+------------------------+
-| H, square part         | R31      | 0.071% (0.86 mV)            | 46.1 mW                |
+| H, square part         | R33      | 0.078% (0.93 mV)            | 45.8 mW                |
 +------------------------+----------+-----------------------------+------------------------+
 
 The workload loads the window and background tables with the sample side
 stopped for its first 65.6 us, and streams for the remaining 80.9 us.
 Revision E stops most of its sample-domain clock tree while stopped, so its
 figure depends on that share. Over the streaming part alone, revision C
-takes 115.9 mW and revision E 98.1 mW, of which the SRAM macros take
-47.1 mW in both (run R18). The chip's budget for a scanning lidar should use
-the streaming figure, and revision E's drop at that power scales from the
-figure above. Revisions F and G take 98.0 mW and 94.4 mW over the streaming
-part, of which the macros take 47.1 mW and 43.5 mW (run R27). Revision G's
-two 64-word macros save 3.6 mW while streaming and 1.0 mW on the workload.
-Revision H takes 94.8 mW over the streaming part, of which the macros take
-43.5 mW, as in revision G (run R31).
+takes 115.6 mW, revision E 98.5 mW, revision F 98.6 mW, revision G
+95.1 mW and revision H 94.4 mW (run R33). The chip's budget for a scanning
+lidar should use the streaming figure, and revision E's drop at that power
+scales from the figure above. The SRAM macros took 47.1 mW of the streaming
+figure with the 256-word delays (run R18) and 43.5 mW with the 64-word ones
+of revisions G and H (runs R27 and R31); run R33 did not split them again.
 
 4 Clocks
 ========
@@ -294,7 +292,7 @@ eight sinks on a leaf afterwards.
 
 The top balances the clocks of the ADC receiver, the scanner controller and
 the fabric to the block's insertion delay in the matching domain at each
-corner. The figures below give the insertion delay, which is the latest
+corner. The figures below, from run R33, give the insertion delay, which is the latest
 clock arrival at a register or SRAM clock pin, and the skew after it, as
 ``make clock-check`` reports it from ``scripts/check_clock_tree.tcl`` on the
 final layout and each corner's view parasitics. The same check holds the
@@ -302,47 +300,47 @@ skew of each domain to 0.6 ns. The slow corner is 1.08 V and 125 C, the
 typical 1.20 V and 25 C, and the fast 1.32 V with the cells at -40 C and the
 SRAMs at -55 C, as the kit provides them.
 
-+----------------+--------+------------------+------------------+------------------+------------------+------------------+
-| clock          | corner | base, R6 (ns)    | changed, R7 (ns) | D, R13 (ns)      | E, R18 (ns)      | F, R22 (ns)      |
-+================+========+==================+==================+==================+==================+==================+
-| ``clk_sample`` | slow   | 1.799 / 0.390    | 1.801 / 0.388    | 1.851 / 0.371    | 2.258 / 0.535    | 2.162 / 0.334    |
-+----------------+--------+------------------+------------------+------------------+------------------+------------------+
-| ``clk_sample`` | typ    | 1.118 / 0.237    | 1.123 / 0.239    | 1.157 / 0.226    | 1.409 / 0.344    | 1.335 / 0.199    |
-+----------------+--------+------------------+------------------+------------------+------------------+------------------+
-| ``clk_sample`` | fast   | 0.741 / 0.154    | 0.742 / 0.154    | 0.771 / 0.143    | 0.929 / 0.236    | 0.875 / 0.132    |
-+----------------+--------+------------------+------------------+------------------+------------------+------------------+
-| ``clk_fabric`` | slow   | 1.249 / 0.068    | 1.256 / 0.072    | 1.189 / 0.067    | 1.206 / 0.084    | 1.243 / 0.089    |
-+----------------+--------+------------------+------------------+------------------+------------------+------------------+
-| ``clk_fabric`` | typ    | 0.780 / 0.042    | 0.784 / 0.046    | 0.744 / 0.042    | 0.753 / 0.053    | 0.764 / 0.054    |
-+----------------+--------+------------------+------------------+------------------+------------------+------------------+
-| ``clk_fabric`` | fast   | 0.517 / 0.029    | 0.517 / 0.031    | 0.496 / 0.029    | 0.500 / 0.031    | 0.498 / 0.033    |
-+----------------+--------+------------------+------------------+------------------+------------------+------------------+
++----------------+--------+---------------+---------------+---------------+---------------+---------------+
+| clock          | corner | base (ns)     | changed (ns)  | D (ns)        | E (ns)        | F (ns)        |
++================+========+===============+===============+===============+===============+===============+
+| ``clk_sample`` | slow   | 1.767 / 0.399 | 1.767 / 0.400 | 1.784 / 0.468 | 2.082 / 0.475 | 2.144 / 0.357 |
++----------------+--------+---------------+---------------+---------------+---------------+---------------+
+| ``clk_sample`` | typ    | 1.097 / 0.235 | 1.097 / 0.235 | 1.119 / 0.293 | 1.287 / 0.285 | 1.316 / 0.209 |
++----------------+--------+---------------+---------------+---------------+---------------+---------------+
+| ``clk_sample`` | fast   | 0.722 / 0.143 | 0.722 / 0.143 | 0.744 / 0.191 | 0.840 / 0.181 | 0.847 / 0.130 |
++----------------+--------+---------------+---------------+---------------+---------------+---------------+
+| ``clk_fabric`` | slow   | 1.231 / 0.087 | 1.282 / 0.136 | 1.190 / 0.066 | 1.211 / 0.143 | 1.122 / 0.058 |
++----------------+--------+---------------+---------------+---------------+---------------+---------------+
+| ``clk_fabric`` | typ    | 0.774 / 0.054 | 0.807 / 0.086 | 0.745 / 0.045 | 0.755 / 0.090 | 0.702 / 0.042 |
++----------------+--------+---------------+---------------+---------------+---------------+---------------+
+| ``clk_fabric`` | fast   | 0.519 / 0.038 | 0.542 / 0.061 | 0.490 / 0.027 | 0.495 / 0.055 | 0.463 / 0.032 |
++----------------+--------+---------------+---------------+---------------+---------------+---------------+
 
-The figures of revisions G and H are given below (runs R27 and R31). In
+The figures of revisions G and H are given below (run R33). In
 revision H ``clk_sample`` enters at the south edge and ``clk_fabric`` at
 the east edge (section 10).
 
-+----------------+--------+------------------+------------------+
-| clock          | corner | G, R27 (ns)      | H, R31 (ns)      |
-+================+========+==================+==================+
-| ``clk_sample`` | slow   | 2.140 / 0.303    | 2.242 / 0.355    |
-+----------------+--------+------------------+------------------+
-| ``clk_sample`` | typ    | 1.326 / 0.189    | 1.378 / 0.204    |
-+----------------+--------+------------------+------------------+
-| ``clk_sample`` | fast   | 0.875 / 0.126    | 0.892 / 0.143    |
-+----------------+--------+------------------+------------------+
-| ``clk_fabric`` | slow   | 1.157 / 0.111    | 1.158 / 0.069    |
-+----------------+--------+------------------+------------------+
-| ``clk_fabric`` | typ    | 0.715 / 0.065    | 0.725 / 0.045    |
-+----------------+--------+------------------+------------------+
-| ``clk_fabric`` | fast   | 0.469 / 0.035    | 0.475 / 0.023    |
-+----------------+--------+------------------+------------------+
++----------------+--------+---------------+---------------+
+| clock          | corner | G (ns)        | H (ns)        |
++================+========+===============+===============+
+| ``clk_sample`` | slow   | 2.130 / 0.335 | 2.095 / 0.282 |
++----------------+--------+---------------+---------------+
+| ``clk_sample`` | typ    | 1.329 / 0.216 | 1.294 / 0.178 |
++----------------+--------+---------------+---------------+
+| ``clk_sample`` | fast   | 0.878 / 0.143 | 0.845 / 0.120 |
++----------------+--------+---------------+---------------+
+| ``clk_fabric`` | slow   | 1.247 / 0.040 | 1.161 / 0.073 |
++----------------+--------+---------------+---------------+
+| ``clk_fabric`` | typ    | 0.776 / 0.034 | 0.729 / 0.054 |
++----------------+--------+---------------+---------------+
+| ``clk_fabric`` | fast   | 0.513 / 0.026 | 0.486 / 0.038 |
++----------------+--------+---------------+---------------+
 
-Revision C has the changed revision's figures at every corner (run R9),
-since it keeps that clock tree. Revisions D to F have trees of their own,
+Revision C has the changed revision's figures at every corner, within
+1 ps, since it keeps that clock tree. Revisions D to F have trees of their own,
 built to the same targets. Revision F has revision E's 79 gates, and its
 tree builder keeps the registers within 0.25 ns of each other, so its skew
-at the slow corner is 0.334 ns, with the SRAM clock pins 0.159 ns ahead of
+at the slow corner is 0.357 ns, with the SRAM clock pins 0.144 ns ahead of
 the earliest register.
 
 Revision E has 79 clock gates, the 32 of the other revisions and 47 more
@@ -353,8 +351,8 @@ side of the fabric, and eight on the post-processing units. Every gate is a
 and opened by ``scan_en``. The 7,211 registers behind gates are sinks of
 the figures above, and a gated branch passes one or two gates on its way
 from the port. The gates raise the insertion delay of ``clk_sample`` at the
-slow corner to 2.258 ns, and its skew to 0.535 ns, most of it the SRAM
-clock pins, which stay near the root and arrive up to 0.297 ns before the
+slow corner to 2.082 ns, and its skew to 0.475 ns, most of it the SRAM
+clock pins, which stay near the root and arrive up to 0.239 ns before the
 earliest register. ``clk_fabric`` has no new gate. The chip drives both
 clocks free-running as for the other revisions, and needs no gate of its
 own for the block's power figure.
@@ -586,7 +584,7 @@ clocked on a leaf of their group's clock, and on no chain.
 Such a change can reach the classifier's accept logic and the register
 file, the AHB read data and the register fields, within about 300 um of
 these groups. Revision C's gate on the enable of ``u_bg_ram`` already lies
-202 um from the logic it serves, and costs that path 0.3 ns. A single spare
+226 um from the logic it serves (run R33). A single spare
 cell drives such distances only into a small load, such as the input of an
 existing inverter, or it breaks the slew limit. The FFT, the accumulator,
 the normalizer, the wind fit and the SRAM inputs have no spare cells near
@@ -603,8 +601,8 @@ group holds one spare flop and one each of NAND2, NOR2, INV, AND2, OR2,
 XNOR2, A21OI and O21AI, with every input tied low by the group's three tie
 cells. Each spare flop is clocked on a leaf of the nearest register's clock,
 80 on ``clk_sample`` and 4 on ``clk_fabric``, and is on no chain. The 1,008
-spare cells are 1.60% of the standard cells. Every placed cell, fill
-included, lies within 186.7 um (Manhattan, centre to centre) of a free spare
+spare cells are 1.59% of the standard cells in run R33. Every placed cell, fill
+included, lies within 187.4 um (Manhattan, centre to centre) of a free spare
 flop and of a free spare of each gate type (Porirua-DPP Specification,
 section 14.4), so a later metal-only change of revision D can reach any
 part of the design. Its names are ``spare_gNNN_0`` (the flop) to
@@ -614,8 +612,8 @@ part of the design. Its names are ``spare_gNNN_0`` (the flop) to
 -----------------------------
 
 Revision E places 86 spare groups by the same rule as revision D, on its own
-rows (run R18). The 1,032 spare cells are 1.60% of the standard cells, and
-every placed cell lies within 192.0 um of a free spare flop and of a free
+rows. The 1,032 spare cells are 1.60% of the standard cells, and
+every placed cell lies within 189.1 um (run R33) of a free spare flop and of a free
 spare of each gate type. Of the spare flops, 75 are clocked on
 ``clk_sample`` and 11 on ``clk_fabric``, each on a leaf that no clock gate
 drives, so a later change can use any of them. They are clocked in every
@@ -626,8 +624,8 @@ of their share of the tree (run R17). The names follow revision D's.
 -----------------------------
 
 Revision F places 62 spare groups by the same rule on its own rows (run
-R22). The 744 spare cells are 1.16% of the standard cells, and every placed
-cell lies within 188.6 um of a free spare flop and of a free spare of each
+R33). The 744 spare cells are 1.15% of the standard cells, and every placed
+cell lies within 192.1 um of a free spare flop and of a free spare of each
 gate type. Of the spare flops, 49 are clocked on ``clk_sample`` and 13 on
 ``clk_fabric``, each on a leaf that no clock gate drives. The smaller core
 needs fewer groups for the same reach, and the names follow revision D's.
@@ -636,16 +634,16 @@ needs fewer groups for the same reach, and the names follow revision D's.
 -----------------------------
 
 Revision G places 60 spare groups by the same rule on its own rows (run
-R27). The 720 spare cells are 1.13% of the standard cells, and every placed
-cell lies within 189.4 um of a free spare flop and of a free spare of each
+R33). The 720 spare cells are 1.14% of the standard cells, and every placed
+cell lies within 190.0 um of a free spare flop and of a free spare of each
 gate type. The names follow revision D's.
 
 7.6 Spare cells of revision H
 -----------------------------
 
 Revision H places 70 spare groups by the same rule on its own rows (run
-R31). The 840 spare cells are 1.31% of the standard cells, and every placed
-cell lies within 186.1 um of a free spare flop and of a free spare of each
+R33). The 840 spare cells are 1.32% of the standard cells, and every placed
+cell lies within 188.0 um of a free spare flop and of a free spare of each
 gate type, measured in a straight line. A spare across a macro from the
 logic that it would serve is counted as within reach although its wire
 must go round the macro (section 9). The names follow revision D's.
@@ -962,7 +960,7 @@ The weaknesses below are known from the run records and are left open.
 +-------------------------------------------+------------------------------------------------------------+
 | In revision H the spare check measures    | A wire from such a spare must go round the macro, up to    |
 | the straight distance from each cell to a | about 800 um in the worst place. A later metal-only change |
-| free spare (186.1 um at most), which      | next to a macro should take a spare on its own side        |
+| free spare (188.0 um at most), which      | next to a macro should take a spare on its own side        |
 | counts a spare across a macro as within   | (design review, finding H-9).                              |
 | reach.                                    |                                                            |
 +-------------------------------------------+------------------------------------------------------------+
