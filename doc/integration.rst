@@ -165,11 +165,8 @@ because the kit's decap cells break Metal1 spacing (M1.b). Metal fill is
 left to the chip, which must run the kit's density rules on the merged GDS
 with the block in place.
 
-Run R8 ran those rules on the block alone, on the final GDS of the base and
-changed revisions (``make density``), run R14 on those of revisions C and
-D, run R19 on that of revision E, run R23 on that of revision F, run R27
-on that of revision G, whose final DEF run R28 rebuilt unchanged, and run
-R32 on that of revision H.
+Run R33 ran those rules on the block alone, on the final GDS of all eight
+revisions (``make density``).
 Every marker is of a minimum density, which fill can raise, and no
 rule of maximum density or of any other kind failed. The chip's fill over
 the block must therefore meet the rules below. The block's own densities
@@ -184,15 +181,15 @@ the table.
 | M1.j               | Metal1, global, at least 35%             | 25.7%          | whole die                   |
 +--------------------+------------------------------------------+----------------+-----------------------------+
 | M2.j to M5.j       | Metal2 to Metal5, global, at least 35%   | 12.8%, 15.5%,  | whole die, each layer       |
-|                    |                                          | 12.3%, 10.6%   |                             |
+|                    |                                          | 12.3%, 10.7%   |                             |
 +--------------------+------------------------------------------+----------------+-----------------------------+
 | M1Fil.h            | Metal1 with fill, at least 25% in every  | 22.0% to 24.8% | 4 of 15 windows, the three  |
 |                    | window of 800 x 800 um                   | in those       | western ones and the        |
 |                    |                                          | windows        | north-eastern one           |
 +--------------------+------------------------------------------+----------------+-----------------------------+
 | M2Fil.h to M5Fil.h | Metal2 to Metal5 with fill, at least 25% | lowest 6.0%,   | all 15 windows, each layer  |
-|                    | in every window of 800 x 800 um          | 7.4%, 4.0%,    |                             |
-|                    |                                          | 3.2%           |                             |
+|                    | in every window of 800 x 800 um          | 7.3%, 4.1%,    |                             |
+|                    |                                          | 3.1%           |                             |
 +--------------------+------------------------------------------+----------------+-----------------------------+
 | TM1.c, TM2.c       | TopMetal1 and TopMetal2, global, at      | 5.6% and 0%    | whole die, each layer       |
 |                    | least 25%                                |                |                             |
@@ -204,34 +201,35 @@ built again in the same outline, so their figures differ from the base by
 less than one point. Revision F holds revision E's layout in 80% of the
 area, so every figure rises, and its Activ lies 0.1 point under the global
 minimum. Revision G holds nearly the same cells in 75% of the area, less of
-it under macros, and its Activ meets the global minimum with 0.01 point to
-spare. Revision H holds revision G's layout in a die 1.6% larger and meets
-it with 0.17 point to spare (run R32).
+it under macros, and revision H holds revision G's layout in a die 1.6%
+larger. Both meet the global Activ minimum, so the rules report no figure
+for it. Runs R27 and R32 measured their margins on the earlier layouts as
+0.01 and 0.17 point.
 
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| figure             | base, R8       | changed, R8    | C, R14         | D, R14         | E, R19         | F, R23         | G, R27         | H, R32         |
-+====================+================+================+================+================+================+================+================+================+
-| Activ, global      | 33.3%          | 33.3%          | 33.3%          | 33.4%          | 33.5%          | 34.9%          | 35.0%          | 35.2%          |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| Metal1, global     | 25.7%          | 25.7%          | 25.7%          | 25.9%          | 26.1%          | 29.8%          | 30.0%          | 29.9%          |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| Metal2 to Metal5,  | 12.8%, 15.5%,  | 12.8%, 15.6%,  | 12.8%, 15.6%,  | 12.7%, 15.3%,  | 12.9%, 15.7%,  | 16.2%, 19.8%,  | 15.4%, 18.8%,  | 15.3%, 18.6%,  |
-| global             | 12.3%, 10.6%   | 12.4%, 10.8%   | 12.4%, 10.8%   | 12.5%, 10.9%   | 12.9%, 11.1%   | 15.9%, 12.8%   | 15.4%, 12.9%   | 15.8%, 12.0%   |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| TopMetal1, global  | 5.6%           | 5.6%           | 5.6%           | 5.6%           | 5.6%           | 5.5%           | 5.6%           | 5.6%           |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| Metal1 windows     | 4, lowest      | 4, lowest      | 4, lowest      | 4, lowest      | 4, lowest      | none of 12     | none of 12     | none of 9      |
-| under 25%          | 22.0%          | 22.0%          | 22.0%          | 21.9%          | 21.8%          |                |                |                |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
-| Metal2 to Metal5,  | 6.0%, 7.4%,    | 6.0%, 7.5%,    | 6.0%, 7.5%,    | 5.8%, 6.7%,    | 6.0%, 7.5%,    | 14.8%, 17.8%,  | 12.7%, 15.7%,  | 8.8%, 11.1%,   |
-| lowest window      | 4.0%, 3.2%     | 4.0%, 3.3%     | 4.0%, 3.3%     | 4.1%, 3.6%     | 5.1%, 3.8%     | 13.6%, 10.3%   | 12.3%, 10.4%   | 9.5%, 6.2%     |
-+--------------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+----------------+
++-------------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| figure            | base, R33     | changed, R33  | C, R33        | D, R33        | E, R33        | F, R33        | G, R33        | H, R33        |
++===================+===============+===============+===============+===============+===============+===============+===============+===============+
+| Activ, global     | 33.3%         | 33.3%         | 33.3%         | 33.4%         | 33.5%         | 34.9%         | 35% or more   | 35% or more   |
++-------------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| Metal1, global    | 25.7%         | 25.7%         | 25.7%         | 25.9%         | 26.1%         | 29.8%         | 30.1%         | 29.9%         |
++-------------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| Metal2 to Metal5, | 12.8%, 15.5%, | 12.8%, 15.5%, | 12.8%, 15.5%, | 12.7%, 15.3%, | 12.9%, 15.6%, | 16.0%, 19.2%, | 15.5%, 18.9%, | 15.2%, 18.5%, |
+| global            | 12.3%, 10.7%  | 12.4%, 10.9%  | 12.4%, 10.9%  | 12.4%, 10.8%  | 12.7%, 11.2%  | 16.1%, 13.4%  | 15.5%, 13.2%  | 15.6%, 12.0%  |
++-------------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| TopMetal1, global | 5.6%          | 5.6%          | 5.6%          | 5.6%          | 5.6%          | 5.5%          | 5.6%          | 5.6%          |
++-------------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| Metal1 windows    | 4, lowest     | 4, lowest     | 4, lowest     | 4, lowest     | 3, lowest     | none of 12    | none of 12    | none of 9     |
+| under 25%         | 22.0%         | 22.0%         | 22.0%         | 21.5%         | 22.7%         |               |               |               |
++-------------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| Metal2 to Metal5, | 6.0%, 7.3%,   | 6.0%, 7.4%,   | 6.0%, 7.4%,   | 5.5%, 6.7%,   | 6.2%, 7.5%,   | 14.8%, 17.4%, | 12.7%, 16.4%, | 8.4%, 11.3%,  |
+| lowest window     | 4.1%, 3.1%    | 4.2%, 3.2%    | 4.2%, 3.2%    | 4.0%, 3.1%    | 4.7%, 3.6%    | 14.1%, 10.9%  | 12.5%, 11.6%  | 9.1%, 6.3%    |
++-------------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+---------------+
 
 The windows step by 400 um from the die's lower left corner, the last of
 each row and column ending at the die's edge, so the base's die holds 15
-of them, revisions F and G 12 and revision H 9. GatPoly (23.1% in the base, 19.9% in
-revision F, 19.7% in revision G and 20.2% in revision H, at least 15%)
-meets its rule. TopMetal2 is empty because it
+of them, revisions F and G 12 and revision H 9. GatPoly meets its rule of
+at least 15% in every revision (23.1% in the base and 20.2% in revision H
+in runs R8 and R32). TopMetal2 is empty because it
 is left to the chip's grid (section 3.1). The Activ figure is global over
 the chip, and Activ fill cannot enter the standard-cell rows, so the chip
 must reach it with fill outside the block or in the channels beside the
@@ -1085,30 +1083,30 @@ SRAMs. The chip joins them from TopMetal2, which the block leaves empty.
 10.4 Power, IR drop and fill
 ----------------------------
 
-Revision H takes 46.1 mW on the workload and 94.8 mW while streaming,
-against revision G's 45.8 and 94.4 mW, and its static IR drop is 0.071%
-(0.86 mV) of the supply on the worse rail (section 3.3). The block ships
-without fill, and the second chip's fill must meet the kit's density rules
-over it. The kit's density rules on revision H's final GDS alone (``make
-density``, run R32) give the figures below, with the area that the fill
-must add over the block's 2,378,504 um2 to reach each global minimum.
+Revision H takes 45.8 mW on the workload and 94.4 mW while streaming,
+against revision G's 46.2 and 95.1 mW, and its static IR drop is 0.078%
+(0.93 mV) of the supply on the worse rail (section 3.3, run R33). The block
+ships without fill, and the second chip's fill must meet the kit's density
+rules over it. The kit's density rules on revision H's final GDS alone
+(``make density``, run R33) give the figures below, with the area that the
+fill must add over the block's 2,378,504 um2 to reach each global minimum.
 
 +-----------------------+-----------------+-----------------+--------------------------------+
 | layer                 | block alone     | minimum         | area to add (um2)              |
 +=======================+=================+=================+================================+
-| Activ                 | 35.17%          | 35%             | none, 4,000 um2 above it       |
+| Activ                 | 35% or more     | 35%             | none                           |
 +-----------------------+-----------------+-----------------+--------------------------------+
-| GatPoly               | 20.18%          | 15%             | none                           |
+| GatPoly               | 15% or more     | 15%             | none                           |
 +-----------------------+-----------------+-----------------+--------------------------------+
-| Metal1                | 29.92%          | 35%             | 120,756                        |
+| Metal1                | 29.85%          | 35%             | 122,412                        |
 +-----------------------+-----------------+-----------------+--------------------------------+
-| Metal2                | 15.28%          | 35%             | 468,927                        |
+| Metal2                | 15.16%          | 35%             | 471,918                        |
 +-----------------------+-----------------+-----------------+--------------------------------+
-| Metal3                | 18.59%          | 35%             | 390,383                        |
+| Metal3                | 18.49%          | 35%             | 392,743                        |
 +-----------------------+-----------------+-----------------+--------------------------------+
-| Metal4                | 15.79%          | 35%             | 456,818                        |
+| Metal4                | 15.63%          | 35%             | 460,821                        |
 +-----------------------+-----------------+-----------------+--------------------------------+
-| Metal5                | 12.03%          | 35%             | 546,409                        |
+| Metal5                | 11.99%          | 35%             | 547,400                        |
 +-----------------------+-----------------+-----------------+--------------------------------+
 | TopMetal1             | 5.61%           | 25%             | 461,149                        |
 +-----------------------+-----------------+-----------------+--------------------------------+
@@ -1116,8 +1114,10 @@ must add over the block's 2,378,504 um2 to reach each global minimum.
 +-----------------------+-----------------+-----------------+--------------------------------+
 
 Every Metal1 window of 800 x 800 um meets 25%, and all nine windows of
-Metal2 to Metal5 fall under it, the lowest at 8.8%, 11.1%, 9.5% and 6.2%.
+Metal2 to Metal5 fall under it, the lowest at 8.4%, 11.3%, 9.1% and 6.3%.
 The plan expected the block's Activ under 35% in the larger die (design
-review, finding H-15). The final layout holds more Activ than revision G's
-(836,593 against 819,494 um2), so the chip's fill need add no Activ over
-the block for the global rule. Its margin is 0.17 point, about 4,000 um2.
+review, finding H-15). The final layout meets the global Activ minimum, so
+the chip's fill need add no Activ over the block for that rule. The rules
+give no figure for a rule that is met; run R32 measured the earlier layout's
+margin as 0.17 point, about 4,000 um2, and the layout of run R33 holds
+about as many cells.
