@@ -49,6 +49,7 @@ R29  079fc09  G routing      --          --          --      --      --        -
 R30  287b802  H placement    +0.743      +1.40       0.000   --      0         --   1,502,538  58,584  ``r30_trial_sq.rst``
 R31  287b802  H sign-off     +0.803      +1.304      0.000   +0.119  0         0    1,573,846  64,065  ``r31_revision_h.rst``
 R32  9438846  release 1.6    +0.210      +0.560      0.000   +0.108  0         0    --         --      ``r32_release.rst``
+R33  6d11b64  release 1.7    +0.242      +0.341      0.000   +0.117  1         0    --         --      ``r33_mend.rst``
 ===  =======  =============  ==========  ==========  ======  ======  ========  ===  =========  ======  ==========================
 
 The area includes the eight SRAM macros (637,831 um2). The cell count of R1
@@ -86,4 +87,6 @@ again to place each routing pass's violations. R30 and R31 are revision H
 in its square die, with revision G's macros. R30's row is its attempt C8 at
 placement, with the overflow of its global route, and the record lists the
 other attempts of both arrangements. R32 gives the worst of its eight
-revisions.
+revisions. R33 gives the worst of the eight revisions laid out again on the
+mended RTL; its overflow is the largest excess over the global router's
+adjusted capacity, one track in revisions E, F and G.
