@@ -252,7 +252,8 @@ raise, and their figures are in Porirua-DPP Integration Notes, section
 ========================
 
 ``.ci/run`` passed on a clean clone of commit 09428c0 in 28 minutes, under
-an emptied environment and on a machine loaded by this run. Its placed DEF
+an emptied environment and on a machine loaded by this run, and on a clean
+clone of commit 85b79ee, which holds the scan bench's mend, in 19 minutes. Its placed DEF
 files of revisions A, G and H equal those of this run's build. It ran the
 SRAM hold check on the base and on revisions E and H (35 runs).
 
