@@ -552,11 +552,14 @@ the trial of revision F and run R22 its closure and sign-off.
 |       | utilization picks that core only between |          | step short of the largest.           |                    |
 |       | 65.6% and 67.7%.                         |          |                                      |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
-| F-6   | The flow says that global routing stops  | minor    | Revision F reads the router's final  | global route gate, |
-|       | on overflow, but revision E went on to   |          | overflow and stops before detailed   | seen to fail on    |
-|       | detailed routing with 590 tracks over    |          | routing if any remains. Revisions A  | revision D and E's |
-|       | the adjusted capacity, and revision D    |          | to E stay as released.               | global routes      |
-|       | with 2.                                  |          |                                      |                    |
+| F-6   | The flow says that global routing stops  | minor    | Revisions F to H read the router's   | global route gate, |
+|       | on overflow, but revision E went on to   |          | final overflow. Detailed routing     | seen to fail on    |
+|       | detailed routing with 590 tracks over    |          | starts only when the global route    | revision D and E's |
+|       | the adjusted capacity, and revision D    |          | ends at most one track over the      | global routes      |
+|       | with 2.                                  |          | adjusted capacity in revisions F and |                    |
+|       |                                          |          | G, and with none over in revision H. |                    |
+|       |                                          |          | Otherwise the flow stops. Revisions  |                    |
+|       |                                          |          | A to E stay as released.             |                    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------+
 
 The review found no fault in the pins, which fit every edge with room to

@@ -929,14 +929,20 @@ The weaknesses below are known from the run records and are left open.
 | the overflow term of the event count      | on a copy with that change, as on one with mutant 92's     |
 | gate's enable and survives the testbench. | always-enabled ``u_bg_ram``.                               |
 +-------------------------------------------+------------------------------------------------------------+
-| Revision F's global route reaches 110% of | The router counts no overflow and detailed routing was     |
-| what detailed routing fills with ease in  | clean after its second pass (run R22). A later change that |
-| one window of the FFT band east of        | adds logic there, or a metal-only change that reroutes     |
-| ``u_fft_d64`` (run R21).                  | through it, has little room.                               |
+| Revision F's global route reaches 110% of | In run R33 its tightest window is at 100%, one Metal4 edge |
+| what detailed routing fills with ease in  | ends one track over the router's adjusted capacity, and    |
+| one window of the FFT band east of        | detailed routing ends without violations. A later change   |
+| ``u_fft_d64`` (run R21).                  | that adds logic there, or a metal-only change that         |
+|                                           | reroutes through it, has little room.                      |
 +-------------------------------------------+------------------------------------------------------------+
-| Revisions D and E went on to detailed     | Their layouts passed every check, and they stay as         |
-| routing with 2 and 590 tracks over the    | released. Only revision F's flow stops before detailed     |
-| global router's adjusted capacity.        | routing when any overflow remains.                         |
+| Revisions A to E have no route gate: they | In run R33 the global routes of revisions A and D end      |
+| go on to detailed routing whatever        | without overflow (revisions B and C keep A's routes), and  |
+| overflow their global route leaves.       | revision E's with one horizontal edge one track over the   |
+|                                           | router's adjusted capacity. Their layouts pass every       |
+|                                           | check. Detailed routing starts only when the global route  |
+|                                           | ends at most one track over that capacity in revisions F   |
+|                                           | and G, and with none over in revision H. Otherwise the     |
+|                                           | flow stops (Porirua-DPP Specification, section 16.6).      |
 +-------------------------------------------+------------------------------------------------------------+
 | The kit's single-port macros in the block | Their bit-line driver cell has a Metal1 pin shape whose    |
 | since the base (``u_win_ram``,            | corners lie off the 5 nm grid, 256 and 768 markers of the  |

@@ -1862,8 +1862,10 @@ differences from revision E are listed below.
 +--------------------------------+----------------------------------------------------------+
 | clock tree spread bound        | 0.25 ns (base 0.35 ns, section 16.5)                     |
 +--------------------------------+----------------------------------------------------------+
-| global route                   | detailed routing starts only without overflow (section   |
-|                                | 16.6)                                                    |
+| global route                   | detailed routing starts only when the global route ends  |
+|                                | at most one track over the router's adjusted capacity in |
+|                                | revisions F and G, and with none over in revision H;     |
+|                                | otherwise the flow stops (section 16.6)                  |
 +--------------------------------+----------------------------------------------------------+
 
 The grid, the scan chains, the spare rules and the clock gates are those of
@@ -2005,9 +2007,12 @@ which keeps their sum inside the 0.6 ns skew limit.
 ------------
 
 Global routing uses the base's layer shares (Metal2 0.65, Metal3 0.5,
-Metal4 and Metal5 0.15 left unused). Detailed routing starts only when the
-global route ends without a track over that capacity, and the flow stops
-otherwise.
+Metal4 and Metal5 0.15 left unused), which set the router's adjusted
+capacity. Detailed routing starts only when the global route ends at most
+one track over that capacity in revisions F and G, and with none over in
+revision H. Otherwise the flow stops. The router accepts an edge over the
+adjusted capacity while the edge has free tracks, and in run R33 it left
+one Metal4 edge one track over in revisions F and G.
 
 
 17 Compact part on small delay macros
